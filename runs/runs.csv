@@ -20,3 +20,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 020-top-clock-tree,2026-12-22,b445f30,acq_top,cts,-1.147,,0.031,,,,,register tree by the tree builder, gated groups balanced with 77 delay cells, SRAM and bank pins placed by script; func and bist +0.067 ns at ss, shift +3.303; flow SDC misses only on scan_en into ring-node scan enables
 021-top-route,2026-12-22,b445f30,acq_top,route,-1.071,-94.751,-0.123,0,0,215140.1,19570,first routed top: jumper-only first antenna round then 3 rounds after detailed routing (2396 diodes); 0 router violations, 2 antenna violations left; ss setup miss is the flow SDC's scan_en crossing, hold -0.123 ns at ff from global-route parasitics
 022-flat-timing-dev,2026-12-22,02f49a8,flat,signoff,-0.173,,0.025,,,,,scripts/flat_timing.tcl on the top's own 6_final extraction (not its sign-off outputs): bank-boundary skew -523 to 614 ps at ss against 250 ps, bank registers 0.35 ns later than the top's; u_bank0 rate_mask to scan_out[4] -0.173 ns in func
+023-top-final-signoff,2026-12-22,71c0916,acq_top,signoff,-0.199,,0.025,0,0,226205.7,19699,first final top and its sign-off: fails slack (u_bank0 scan_out[0] to port on 2 mm of wire) electrical clocks antenna structure crossings record; DRC LVS IR 0.57% pass
+024-top-route-margins,2026-12-22,71c0916,acq_top,signoff,-0.039,,0.005,0,0,226205.7,19699,route with 50% slew and cap margin and 0.3 ns setup margin; fails slack (scan_in[3] to ring node) electrical (23 slew pins from detoured nets) clock slew 263 ps antenna 1 net

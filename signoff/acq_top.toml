@@ -80,6 +80,41 @@ sources.VSS = [
   ["met5", 1.600, 2322.880], ["met5", 1572.970, 1180.480]
 ]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where top chain 3 passes from its ring-domain flops to its core-domain ones"
+
+# Register access between the ring node and the register file: a four-phase handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync.data_out_reg", "u_core_reset_sync.u_sync.first_stage_reg"]
+reason = "the core reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.u_sync.data_out_reg", "u_ring_reset_sync.u_sync.first_stage_reg"]
+reason = "the ring reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.core_ack_q_reg", "u_ring_node.request_q_reg"]
+reason = "request and acknowledge of the handshake, each through acq_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_write_reg", "u_ring_node.ring_address[*]_reg", "u_ring_node.ring_write_data[*]_reg"]
+to = ["u_regfile.write_q_reg", "u_regfile.address_q[*]_reg", "u_regfile.write_data_q[*]_reg"]
+reason = "the ring node loads the access before it raises the request and holds it until the acknowledge falls; the register file takes it once, on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.core_read_data_q[*]_reg", "u_regfile.core_status_q[*]_reg"]
+to = ["u_ring_node.result_data_q[*]_reg", "u_ring_node.result_unknown_reg"]
+reason = "read data and status are stable while the acknowledge is high, and the ring node takes them on its synchronized acknowledge"
+
 [[timing.macro_pin]]
 name = ["u_replay*.u_collar.g_sram.u_sram.u_macro/addr0", "u_replay*.u_collar.g_sram.u_sram.u_macro/addr1",
         "u_replay*.u_collar.g_sram.u_sram.u_macro/wmask0", "u_score*.u_collar.g_sram.u_sram.u_macro/addr0",

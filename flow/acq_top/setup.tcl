@@ -43,6 +43,13 @@ foreach sram $srams {
 }
 lappend macro_lefs build/acq_bank/views/acq_bank.lef
 
+# Layouts that the final stage streams in for the macros
+set macro_gds {}
+foreach sram $srams {
+  lappend macro_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram.gds
+}
+lappend macro_gds build/acq_bank/6_final.gds
+
 # The SRAMs have a typical view only, which every corner reads
 set macro_libs {}
 foreach macro_corner {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} {
