@@ -23,8 +23,9 @@ set scan_chains 4
 set min_routing_layer met1
 set max_routing_layer met4
 # Cell area grows from the scan netlist to the final layout by repair, the
-# clock tree and antenna diodes: 93,181 to 107,607 um2 in the bank (run 011).
-# Outlines are sized for the final figure.
-set layout_growth 1.16
+# clock tree and antenna diodes: 93,181 to 109,440 um2 in the bank, 1.174
+# times (run 015, whose outline at 1.16 came out at 50.49%). Outlines are
+# sized for the final figure.
+set layout_growth 1.18
 set utilization 0.50
 set place_density 0.60
