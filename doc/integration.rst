@@ -29,9 +29,12 @@ database and parasitics.
 Outline and pins
 ----------------
 
-The die is 343.16 by 686.32 um (run 015), with the core inset 5.52 um at the sides and 5.44 um at the
-bottom. The strap positions, insertion delays and view figures further down were measured on the
-earlier outline of 319.24 by 638.48 um (run 013) and have not been measured again on this one.
+The die is 345.46 by 690.92 um (run 025), with the core inset 5.52 um at the sides and 5.46 um at the
+bottom and top. The strap positions, insertion delays and view figures further down were measured on the
+earlier outline of 319.24 by 638.48 um (run 013) and have not been measured again on this one, except
+the insertion to the 31 port registers: 2.377 ns at ss and 0.912 ns at ff (scripts/bank_port_skew.tcl
+on run 025's routed bank, spread 13.8 and 6.5 ps), which the top's clock tree takes from
+flow/acq_top/setup.tcl.
 Every signal pin is a 0.14 by 1.0 um met2 shape on the north edge, on a met2 track, so the top reaches
 them from the north. From west to east:
 

@@ -292,19 +292,25 @@ No chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-Both outlines come from the synthesized netlists' cell areas after scan replacement. Placement
-repair, the clock tree and antenna diodes then add cell area: in the bank it grew from 93,181 to
-107,607 um2 (run 011), so both levels are sized for 1.16 times the scan netlist's area. Taps stand one
-in every 28 um of row, which takes 0.46 / 28 = 1.64% of the rows.
+Both outlines come from the synthesized netlists' cell areas after scan replacement, grown by the
+factor that placement repair, the clock tree, delay cells and antenna diodes added in the last
+layout of each level. The bank grew from 93,181 to 109,440 um2 (run 015), 1.174 times, and is sized
+for 1.18; the top grew from 158,588 to 226,206 um2 (run 024), 1.426 times, and is sized for 1.43.
+The first outlines used 1.16 for both, and run 015's bank came out at 50.49%. Taps stand one in every
+28 um of row, which takes 0.46 / 28 = 1.64% of the rows. The RTL is frozen (see the README), so
+these areas are the frozen design's.
 
 The bank is a 1:2 rectangle at 50% utilization (cells and taps over the core):
 
 .. code-block:: text
 
-   cells       93,181 um2 x 1.16                    = 108,090 um2
-   core        108,090 / (0.50 - 0.0164)            = 223,500 um2
-   core        332.12 x 674.56 um (whole sites and rows, 224,035 um2)
-   die         343.16 x 686.32 um
+   cells       93,181 um2 x 1.18                    = 109,953 um2
+   core        109,953 / (0.50 - 0.0164)            = 227,364 um2
+   core        334.42 x 680.00 um (whole sites and rows, 227,406 um2)
+   die         345.46 x 690.92 um
+
+Its rebuilt final layout (run 025) holds 107,732 um2 of cells and 3,784 um2 of taps, 49.04% of the
+core.
 
 All bank pins sit on its north edge, so the four copies stand in one row, all in R0, 40 um apart,
 along the south side of the west leg, flush with the core edge on their pinless sides.
@@ -314,14 +320,14 @@ Viterbi decoder. Utilization is taken on the L-shaped core, counting the banks a
 
 .. code-block:: text
 
-   cells       158,573 um2 x 1.16                   =   183,945 um2
-   banks       4 x 343.16 x 686.32                  =   942,073 um2
+   cells       158,588 um2 x 1.43                   =   226,781 um2
+   banks       4 x 345.46 x 690.92                  =   954,741 um2
    replay      4 x 683.10 x 416.54                  = 1,138,154 um2
    score       2 x 479.78 x 397.50                  =   381,425 um2
-   L core      (183,945 + 0.9836 x 2,461,652) / (0.45 - 0.0164) = 6.01 mm2
-   box         6.01 / (1 - 0.45 x 0.40)             =  7.33 mm2, at H = 0.75 W
-   core        3,125.70 x 2,344.64 um, notch 1,406.68 x 938.40 um
-   die         3,145.94 x 2,366.40 um
+   L core      (226,781 + 0.9836 x 2,474,320) / (0.45 - 0.0164) = 6.14 mm2
+   box         6.14 / (1 - 0.45 x 0.40)             =  7.49 mm2, at H = 0.75 W
+   core        3,158.82 x 2,369.12 um, notch 1,421.40 x 946.56 um (L core 6,138,183 um2)
+   die         3,179.06 x 2,390.88 um
 
 The die is rectilinear, so no row, cell or wire lies in the notch. The SRAM arrangement follows the
 data flow:

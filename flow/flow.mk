@@ -80,14 +80,14 @@ route-$(1): build/$(1)/5_route.odb
 final-$(1): build/$(1)/6_final.gds
 
 build/$(1)/hash/4_cts: build/$(1)/3_place.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/cts.tcl flow/scenes.tcl flow/$(1)/clock.tcl flow/load.tcl FORCE
+		flow/cts.tcl flow/scenes.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_procs.tcl) flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/4_cts.odb: build/$(1)/hash/4_cts
 	$$(call run_stage,$(1),clock tree,build/$(1)/reports/4_cts.log,BLOCK=$(1) openroad -no_init -exit flow/cts.tcl)
 	@cat build/$(1)/reports/4_cts.rpt
 
 build/$(1)/hash/5_route: build/$(1)/4_cts.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/route.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl) flow/load.tcl FORCE
+		flow/route.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl) flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/5_route.odb: build/$(1)/hash/5_route
 	$$(call run_stage,$(1),routing,build/$(1)/reports/5_route.log,BLOCK=$(1) openroad -no_init -exit flow/route.tcl)

@@ -33,6 +33,10 @@ regexp {\nTotal\s+(\d+)\s+(\d+)\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_l
 # estimate, so slew and capacitance keep a 20% margin here.
 set hold_margin 0.10
 estimate_parasitics -global_routing
+# A block may balance its clock tree again on these parasitics first
+if {[file exists flow/$block/clock_route.tcl]} {
+  source flow/$block/clock_route.tcl
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 if {[file exists flow/$block/eco.tcl]} {

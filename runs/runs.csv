@@ -22,3 +22,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 022-flat-timing-dev,2026-12-22,02f49a8,flat,signoff,-0.173,,0.025,,,,,scripts/flat_timing.tcl on the top's own 6_final extraction (not its sign-off outputs): bank-boundary skew -523 to 614 ps at ss against 250 ps, bank registers 0.35 ns later than the top's; u_bank0 rate_mask to scan_out[4] -0.173 ns in func
 023-top-final-signoff,2026-12-22,71c0916,acq_top,signoff,-0.199,,0.025,0,0,226205.7,19699,first final top and its sign-off: fails slack (u_bank0 scan_out[0] to port on 2 mm of wire) electrical clocks antenna structure crossings record; DRC LVS IR 0.57% pass
 024-top-route-margins,2026-12-22,71c0916,acq_top,signoff,-0.039,,0.005,0,0,226205.7,19699,route with 50% slew and cap margin and 0.3 ns setup margin; fails slack (scan_in[3] to ring node) electrical (23 slew pins from detoured nets) clock slew 263 ps antenna 1 net
+025-bank-outline-118,2026-12-22,4362d46,acq_bank,signoff,3.026,0.000,0.094,0,0,107732.1,10074,layout_growth 1.18: 345.46 x 690.92 um; SIGNOFF PASS with --record; utilisation 49.04%, 12.03 mW, IR 0.009%, port-register insertion 2.377 ns ss 0.912 ns ff
+026-top-outline-143,2026-12-22,4362d46,acq_top,cts,-1.137,-90.162,-1.192,,,205296.9,,top at layout_growth 1.43 (3179.06 x 2390.88 um): placed 44.27% of the L core; clock stage leaves a 1.8 ns delay cell driving a long wire to u_replay3.u_depuncture's clock gate (hold -1.19 ns ss); setup misses are the flow SDC's scan_en crossing

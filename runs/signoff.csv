@@ -2,15 +2,15 @@ name,figure,value
 acq_bank,bench_lock_latency_cycles,213
 acq_bank,bench_mbist_cycles,10297
 acq_bank,bench_pairs_per_kcycle,1000
-acq_bank,cell_area_um2,109356
-acq_bank,core_area_um2,224035
-acq_bank,die_area_um2,235518
+acq_bank,cell_area_um2,107732
+acq_bank,core_area_um2,227406
+acq_bank,die_area_um2,238685
 acq_bank,excepted_endpoints,0
 acq_bank,exceptions,4
-acq_bank,hold_slack_ns,0.110267
+acq_bank,hold_slack_ns,0.094382
 acq_bank,period_ns,12.5
-acq_bank,power_mw,11.9159
-acq_bank,setup_slack_ns,2.52129
+acq_bank,power_mw,12.0287
+acq_bank,setup_slack_ns,3.02591
 acq_bank,synth_cells,9122
 acq_bank,timed_endpoints,10642
-acq_bank,wire_length_um,255337
+acq_bank,wire_length_um,257992

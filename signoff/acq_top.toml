@@ -39,45 +39,46 @@ report = "build/signoff/acq_bank/report.json"
 [power]
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 10.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 10.0 }
 # The met5 straps' ends on the die edges, as the floorplan places the supply pins
+# (copied from build/acq_top/reports/power_sources.toml, which flow/acq_top/pdn.tcl writes)
 sources.VDD = [
-  ["met5", 3144.340, 65.280], ["met5", 1.600, 65.280], ["met5", 3144.340, 119.680], ["met5", 1.600, 119.680],
-  ["met5", 3144.340, 174.080], ["met5", 1.600, 174.080], ["met5", 3144.340, 228.480], ["met5", 1.600, 228.480],
-  ["met5", 3144.340, 282.880], ["met5", 1.600, 282.880], ["met5", 3144.340, 337.280], ["met5", 1.600, 337.280],
-  ["met5", 3144.340, 391.680], ["met5", 1.600, 391.680], ["met5", 3144.340, 446.080], ["met5", 1.600, 446.080],
-  ["met5", 3144.340, 500.480], ["met5", 1.600, 500.480], ["met5", 3144.340, 554.880], ["met5", 1.600, 554.880],
-  ["met5", 3144.340, 609.280], ["met5", 1.600, 609.280], ["met5", 3144.340, 663.680], ["met5", 1.600, 663.680],
-  ["met5", 3144.340, 718.080], ["met5", 1.600, 718.080], ["met5", 3144.340, 772.480], ["met5", 1.600, 772.480],
-  ["met5", 3144.340, 826.880], ["met5", 1.600, 826.880], ["met5", 3144.340, 881.280], ["met5", 1.600, 881.280],
-  ["met5", 3144.340, 935.680], ["met5", 1.600, 935.680], ["met5", 3144.340, 990.080], ["met5", 1.600, 990.080],
-  ["met5", 3144.340, 1044.480], ["met5", 1.600, 1044.480], ["met5", 3144.340, 1098.880], ["met5", 1.600, 1098.880],
-  ["met5", 3144.340, 1153.280], ["met5", 1.600, 1153.280], ["met5", 3144.340, 1207.680], ["met5", 1.600, 1207.680],
-  ["met5", 3144.340, 1262.080], ["met5", 1.600, 1262.080], ["met5", 3144.340, 1316.480], ["met5", 1.600, 1316.480],
-  ["met5", 3144.340, 1370.880], ["met5", 1.600, 1370.880], ["met5", 1.600, 1425.280], ["met5", 1.600, 1479.680],
-  ["met5", 1.600, 1534.080], ["met5", 1.600, 1588.480], ["met5", 1.600, 1642.880], ["met5", 1.600, 1697.280],
-  ["met5", 1.600, 1751.680], ["met5", 1.600, 1806.080], ["met5", 1.600, 1860.480], ["met5", 1.600, 1914.880],
-  ["met5", 1.600, 1969.280], ["met5", 1.600, 2023.680], ["met5", 1.600, 2078.080], ["met5", 1.600, 2132.480],
-  ["met5", 1.600, 2186.880], ["met5", 1.600, 2241.280], ["met5", 1.600, 2295.680], ["met5", 1.600, 2350.080],
-  ["met5", 1572.970, 1207.680]
+  ["met5", 3177.460, 65.280], ["met5", 1.600, 65.280], ["met5", 3177.460, 119.680], ["met5", 1.600, 119.680],
+  ["met5", 3177.460, 174.080], ["met5", 1.600, 174.080], ["met5", 3177.460, 228.480], ["met5", 1.600, 228.480],
+  ["met5", 3177.460, 282.880], ["met5", 1.600, 282.880], ["met5", 3177.460, 337.280], ["met5", 1.600, 337.280],
+  ["met5", 3177.460, 391.680], ["met5", 1.600, 391.680], ["met5", 3177.460, 446.080], ["met5", 1.600, 446.080],
+  ["met5", 3177.460, 500.480], ["met5", 1.600, 500.480], ["met5", 3177.460, 554.880], ["met5", 1.600, 554.880],
+  ["met5", 3177.460, 609.280], ["met5", 1.600, 609.280], ["met5", 3177.460, 663.680], ["met5", 1.600, 663.680],
+  ["met5", 3177.460, 718.080], ["met5", 1.600, 718.080], ["met5", 3177.460, 772.480], ["met5", 1.600, 772.480],
+  ["met5", 3177.460, 826.880], ["met5", 1.600, 826.880], ["met5", 3177.460, 881.280], ["met5", 1.600, 881.280],
+  ["met5", 3177.460, 935.680], ["met5", 1.600, 935.680], ["met5", 3177.460, 990.080], ["met5", 1.600, 990.080],
+  ["met5", 3177.460, 1044.480], ["met5", 1.600, 1044.480], ["met5", 3177.460, 1098.880], ["met5", 1.600, 1098.880],
+  ["met5", 3177.460, 1153.280], ["met5", 1.600, 1153.280], ["met5", 3177.460, 1207.680], ["met5", 1.600, 1207.680],
+  ["met5", 3177.460, 1262.080], ["met5", 1.600, 1262.080], ["met5", 3177.460, 1316.480], ["met5", 1.600, 1316.480],
+  ["met5", 3177.460, 1370.880], ["met5", 1.600, 1370.880], ["met5", 3177.460, 1425.280], ["met5", 1.600, 1425.280],
+  ["met5", 1.600, 1479.680], ["met5", 1.600, 1534.080], ["met5", 1.600, 1588.480], ["met5", 1.600, 1642.880],
+  ["met5", 1.600, 1697.280], ["met5", 1.600, 1751.680], ["met5", 1.600, 1806.080], ["met5", 1.600, 1860.480],
+  ["met5", 1.600, 1914.880], ["met5", 1.600, 1969.280], ["met5", 1.600, 2023.680], ["met5", 1.600, 2078.080],
+  ["met5", 1.600, 2132.480], ["met5", 1.600, 2186.880], ["met5", 1.600, 2241.280], ["met5", 1.600, 2295.680],
+  ["met5", 1.600, 2350.080], ["met5", 1589.530, 1207.680]
 ]
 sources.VSS = [
-  ["met5", 3144.340, 38.080], ["met5", 1.600, 38.080], ["met5", 3144.340, 92.480], ["met5", 1.600, 92.480],
-  ["met5", 3144.340, 146.880], ["met5", 1.600, 146.880], ["met5", 3144.340, 201.280], ["met5", 1.600, 201.280],
-  ["met5", 3144.340, 255.680], ["met5", 1.600, 255.680], ["met5", 3144.340, 310.080], ["met5", 1.600, 310.080],
-  ["met5", 3144.340, 364.480], ["met5", 1.600, 364.480], ["met5", 3144.340, 418.880], ["met5", 1.600, 418.880],
-  ["met5", 3144.340, 473.280], ["met5", 1.600, 473.280], ["met5", 3144.340, 527.680], ["met5", 1.600, 527.680],
-  ["met5", 3144.340, 582.080], ["met5", 1.600, 582.080], ["met5", 3144.340, 636.480], ["met5", 1.600, 636.480],
-  ["met5", 3144.340, 690.880], ["met5", 1.600, 690.880], ["met5", 3144.340, 745.280], ["met5", 1.600, 745.280],
-  ["met5", 3144.340, 799.680], ["met5", 1.600, 799.680], ["met5", 3144.340, 854.080], ["met5", 1.600, 854.080],
-  ["met5", 3144.340, 908.480], ["met5", 1.600, 908.480], ["met5", 3144.340, 962.880], ["met5", 1.600, 962.880],
-  ["met5", 3144.340, 1017.280], ["met5", 1.600, 1017.280], ["met5", 3144.340, 1071.680], ["met5", 1.600, 1071.680],
-  ["met5", 3144.340, 1126.080], ["met5", 1.600, 1126.080], ["met5", 3144.340, 1180.480], ["met5", 1.600, 1180.480],
-  ["met5", 3144.340, 1234.880], ["met5", 1.600, 1234.880], ["met5", 3144.340, 1289.280], ["met5", 1.600, 1289.280],
-  ["met5", 3144.340, 1343.680], ["met5", 1.600, 1343.680], ["met5", 3144.340, 1398.080], ["met5", 1.600, 1398.080],
+  ["met5", 3177.460, 38.080], ["met5", 1.600, 38.080], ["met5", 3177.460, 92.480], ["met5", 1.600, 92.480],
+  ["met5", 3177.460, 146.880], ["met5", 1.600, 146.880], ["met5", 3177.460, 201.280], ["met5", 1.600, 201.280],
+  ["met5", 3177.460, 255.680], ["met5", 1.600, 255.680], ["met5", 3177.460, 310.080], ["met5", 1.600, 310.080],
+  ["met5", 3177.460, 364.480], ["met5", 1.600, 364.480], ["met5", 3177.460, 418.880], ["met5", 1.600, 418.880],
+  ["met5", 3177.460, 473.280], ["met5", 1.600, 473.280], ["met5", 3177.460, 527.680], ["met5", 1.600, 527.680],
+  ["met5", 3177.460, 582.080], ["met5", 1.600, 582.080], ["met5", 3177.460, 636.480], ["met5", 1.600, 636.480],
+  ["met5", 3177.460, 690.880], ["met5", 1.600, 690.880], ["met5", 3177.460, 745.280], ["met5", 1.600, 745.280],
+  ["met5", 3177.460, 799.680], ["met5", 1.600, 799.680], ["met5", 3177.460, 854.080], ["met5", 1.600, 854.080],
+  ["met5", 3177.460, 908.480], ["met5", 1.600, 908.480], ["met5", 3177.460, 962.880], ["met5", 1.600, 962.880],
+  ["met5", 3177.460, 1017.280], ["met5", 1.600, 1017.280], ["met5", 3177.460, 1071.680], ["met5", 1.600, 1071.680],
+  ["met5", 3177.460, 1126.080], ["met5", 1.600, 1126.080], ["met5", 3177.460, 1180.480], ["met5", 1.600, 1180.480],
+  ["met5", 3177.460, 1234.880], ["met5", 1.600, 1234.880], ["met5", 3177.460, 1289.280], ["met5", 1.600, 1289.280],
+  ["met5", 3177.460, 1343.680], ["met5", 1.600, 1343.680], ["met5", 3177.460, 1398.080], ["met5", 1.600, 1398.080],
   ["met5", 1.600, 1452.480], ["met5", 1.600, 1506.880], ["met5", 1.600, 1561.280], ["met5", 1.600, 1615.680],
   ["met5", 1.600, 1670.080], ["met5", 1.600, 1724.480], ["met5", 1.600, 1778.880], ["met5", 1.600, 1833.280],
   ["met5", 1.600, 1887.680], ["met5", 1.600, 1942.080], ["met5", 1.600, 1996.480], ["met5", 1.600, 2050.880],
   ["met5", 1.600, 2105.280], ["met5", 1.600, 2159.680], ["met5", 1.600, 2214.080], ["met5", 1.600, 2268.480],
-  ["met5", 1.600, 2322.880], ["met5", 1572.970, 1180.480]
+  ["met5", 1.600, 2322.880], ["met5", 1.600, 2377.280], ["met5", 1589.530, 1207.680]
 ]
 
 [[allow]]

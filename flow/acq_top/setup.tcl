@@ -71,10 +71,18 @@ set scan_avoid_ends {*.first_stage_reg}
 set min_routing_layer met1
 set max_routing_layer met4
 # Cell area grows from the scan netlist to the final layout by repair, the
-# clock tree and antenna diodes: 93,181 to 107,607 um2 in the bank (run 011).
-# Outlines are sized for the final figure.
-set layout_growth 1.16
+# clock tree, delay cells and antenna diodes: at the top from 158,588 to
+# 226,206 um2 (run 024), 1.43 times, far more than the bank's 1.17, because
+# its long nets take repair buffers and 2,082 diodes. The outline is sized
+# for the final figure.
+set layout_growth 1.43
 set utilization 0.45
+
+# The bank's own clock insertion to its port registers, the mean arrival at
+# its 31 port registers from an ideal edge at its clock pin, as
+# scripts/bank_port_skew.tcl measures it on the routed bank (ns). The top
+# drives each bank pin early by this much.
+set bank_port_insertion_ns {ss_100C_1v60 2.38 ff_n40C_1v95 0.91}
 
 # Antenna repair on the global routes uses jumpers only. Its diodes, 1,877
 # for 394 nets, made global routing too congested to go on (GRT-0232 and

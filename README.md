@@ -10,8 +10,14 @@ scan.
 
 ![acq_bank routed layout](doc/images/acq_bank.png)
 
-*The routed channel bank, 343 x 686 um, metal layers (`scripts/layout_picture.py` on
-`build/acq_bank/6_final.gds`).*
+*The routed channel bank, 345 x 691 um, metal layers (`scripts/layout_picture.py` on
+`build/acq_bank/6_final.gds` of run 025).*
+
+![acq_top routed layout](doc/images/acq_top.png)
+
+*The routed top of run 024, on the previous outline of 3,146 x 2,366 um, metal layers (same script on
+its `6_final.gds`). The top has since moved to a 3,179 x 2,391 um outline that is placed but not yet
+routed.*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the bank's integration notes in
@@ -21,31 +27,47 @@ with a record of each run that decided something.
 
 ## Status
 
-Not signed off. The channel bank passes a whole sign-off run (SIGNOFF PASS, run 015 at 76a661d),
-with its final utilization half a point over target. The top is placed, has its clock tree and is
-routed with no router violation (run 021), but two antenna violations remain and it has no GDS and
-no sign-off run yet, so flat timing across both levels has not run either. The RTL is not frozen. Open items stand in
-`signoff/pending`.
+Not signed off. The channel bank passes a whole sign-off run on its new outline (SIGNOFF PASS, run
+025, recorded in `runs/signoff.csv`). The top reached GDS and a whole sign-off run on its previous
+outline (run 024: 26 checks pass; antenna, slack, clocks and electrical fail, and the record is
+missing since a failing run is not recorded), and flat timing across both levels failed its skew
+budget there (run 022). The top now stands on an outline sized from its measured growth, is placed
+and has its clock tree (run 026), and is not routed. Open items stand in `signoff/pending`.
+
+**RTL freeze.** The RTL, bench and model are frozen at 76a661d, the last commit that changed
+`rtl/`, `tb/` or `model/`. No report since has called for an RTL change: the top's misses are in its
+clock tree, its routing and one constraint. Any later RTL change needs a reason from a report, a
+review or a failing test. Coverage runs in every whole sign-off run of both levels (the `coverage`
+check) and passes.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 015 at 76a661d |
-| top sign-off | SIGNOFF PASS | not run: routed with 2 antenna violations left, no GDS yet | 021 at b445f30 |
-| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +2.52 ns setup at ss, +0.11 ns hold at ff (sign-off, extracted) | 015 at 76a661d |
-| placed slack at ss, within 5% of the period | at least -0.625 ns | bank +3.215 ns (flow SDC), +4.379 ns (func); top +1.501 ns (func, bist), +7.221 ns (shift), -1.125 ns with the flow SDC's free `test_mode` | bank 008 at abc317a; top 014 at 80a09c6 |
-| top after its clock tree | | func and bist +0.067 ns setup at ss, hold +0.031 ns at ff (placement parasitics); -1.147 ns with the flow SDC, only on `scan_en` into ring-node scan enables | 020 at b445f30 |
-| throughput | one pair per cycle per carrier | 1000 pairs per 1,000 cycles, lowest carrier | bench `test=workload` at 76a661d |
-| lock decision | within 256 cycles of a window's last symbol | 213 cycles, two carriers of one score SRAM ending together | bench `test=workload` at 76a661d |
-| MBIST run | under 40,000 cycles | 10,297 cycles | bench `test=bist` at 76a661d |
-| cells, first synthesis | about 16,000 per bank and at the top | bank 9,089 (run 001), top 14,307 without its banks (run 014) | |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | 025 at 4362d46 |
+| top sign-off | SIGNOFF PASS | FAIL on the previous outline: slack -0.039 ns (bist, ss, `scan_in[3]` into the ring node), 23 pins over the slew limit, clock pin slew 263 ps at tt, 1 antenna net; 26 checks pass, DRC and LVS clean | 024 at 71c0916 |
+| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +3.026 ns setup at ss, +0.094 ns hold at ff; top -0.039 ns setup, +0.005 ns hold (sign-off, extracted) | bank 025; top 024 |
+| flat timing across the hierarchy | bank-boundary skew at most 250 ps | 523 to 614 ps at ss, -0.173 ns setup (top's own extraction, not sign-off outputs) | 022 at 02f49a8 |
+| placed slack at ss, within 5% of the period | at least -0.625 ns | bank +3.215 ns (flow SDC); top -1.161 ns with the flow SDC's free `test_mode` into the banks, +1.501 ns in func and bist on the previous outline | bank 008; top 026, 014 |
+| throughput | one pair per cycle per carrier | 1000 pairs per 1,000 cycles, lowest carrier | bench `test=workload`, sign-off 025 |
+| lock decision | within 256 cycles of a window's last symbol | 213 cycles | bench `test=workload`, sign-off 025 |
+| MBIST run | under 40,000 cycles | 10,297 cycles | bench `test=bist`, sign-off 025 |
+| cells, first synthesis | about 16,000 per bank and at the top | bank 9,122, top 14,301 without its banks | 025, 026 |
 | hypothesis slots | 46 to 96, 92 planned | 92 | `rtl/acq_pkg.sv` |
-| utilization | 45% top, 50% bank | bank 50.49% final (open); top 45.4% placed on the L | 015; `make floorplan-check` |
-| bank port-register spread | 100 ps | 5.1 ps at ss, 2.6 ps at ff | `scripts/bank_port_skew.tcl`, run 013 |
-| static IR drop | 2% top, 1% bank | bank 0.008% | 015 |
+| utilization | 45% top, 50% bank | bank 49.04% final; top 45.7% final on the previous outline (open), 44.27% placed on the new one | 025; 024; 026 (`make floorplan-check`) |
+| outline | L at 45% top, 50% bank | bank 345.46 x 690.92 um; top 3,179.06 x 2,390.88 um, notch 1,421.40 x 946.56 um | doc/spec.rst, Floorplan |
+| bank port-register spread | 100 ps | 13.8 ps at ss, 6.5 ps at ff | `scripts/bank_port_skew.tcl` on run 025 |
+| static IR drop | 2% top, 1% bank | bank 0.009%; top 0.57% | 025; 024 |
+| power | | bank 12.03 mW; top 157 mW, 131.6 mW of it the SRAMs' stand-in | 025; 024 |
 | scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` |
 | scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both placed levels; pass on the flat gate netlist | `make scan-sim-*`, `make fourstate` |
-| mutants | 26 of 30, 14 of 20 in control | top 27/30 and 17/20, bank 27/30 and 15/20 | 76a661d |
-| coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | 76a661d |
+| mutants | 26 of 30, 14 of 20 in control | top 27/30 and 17/20, bank 27/30 and 15/20 | sign-off 024, 025 |
+| coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | sign-off 024, 025 |
+
+What is open on the top, each with its figure in `signoff/pending`: routing on the new outline with
+the clock tree balanced again on global route parasitics (`flow/acq_top/clock_route.tcl`, written and
+not yet run to the end); a repair on extracted parasitics after routing for the long detoured nets
+(not yet written); the clock-stage delay cell that drives a long wire to one clock gate (run 026);
+the last antenna net; flat timing on sign-off outputs; and `make signoff` and `make release` end to
+end.
 
 The bank's estimate of 16,000 cells was far above what its structure needs: twenty shared syndrome
 formers feed 92 counters, and the bank synthesizes to about 9,100 cells with all 92 slots, the most
