@@ -8,7 +8,14 @@
 # extraction within 65 ps. So the routing stage measures the tree again on
 # its global routes, before any repair, and adds delay where a group is
 # early: at the register tree's root when the bank pins are late, and then
-# in front of the bank pins, the SRAM pins and the ring tree's root.
+# in front of the bank pins and the ring tree's root.
+#
+# Arrivals on global routes cannot be brought up to date while cells go in
+# (EST-0104, inconsistent parasitics state, once the global router is in
+# its incremental mode). So each group's error is measured once on the
+# global routes, as the difference between its lateness there and on
+# placement parasitics, and the cells go in on placement parasitics towards
+# a target shifted by that error.
 
 set ::arrival_parasitics -global_routing
 source flow/acq_top/clock_procs.tcl
@@ -119,6 +126,27 @@ proc clock_figures {label channel} {
 set clock_report [open $build/reports/5_route_clock.rpt w]
 clock_figures before $clock_report
 
+# Lateness of each bank and of the ring tree on both kinds of parasitics
+proc lateness {} {
+  global slow_corner bank_names bank_pins facing bank_port_insertion_ns free_registers ring_registers
+  update_arrivals
+  set late {}
+  foreach name $bank_names {
+    dict set late $name [expr {[dict get [rise_arrival [dict get $bank_pins $name]] $slow_corner] \
+      + [dict get $bank_port_insertion_ns $slow_corner] - [dict get [mean_arrival [dict get $facing $name]] $slow_corner]}]
+  }
+  dict set late ring [expr {[dict get [mean_arrival $ring_registers] $slow_corner] - [dict get [mean_arrival $free_registers] $slow_corner]}]
+  return $late
+}
+set late_routed [lateness]
+set ::arrival_parasitics -placement
+set late_placed [lateness]
+set error {}
+dict for {name late} $late_routed {
+  dict set error $name [expr {$late - [dict get $late_placed $name]}]
+  puts $clock_report [format "estimate_error_ns %s %.3f" $name [dict get $error $name]]
+}
+
 global_route -start_incremental
 # insert_buffer legalizes each new cell with the detailed placer, which
 # stops with signal 8 in Opendp::pointOffMacro until the placer has run once
@@ -128,11 +156,11 @@ detailed_placement
 # Register tree root: delay until no bank pin is late
 set root_delays 0
 for {set round 0} {$round < 8} {incr round} {
-  update_arrivals
   set late -1.0
-  foreach name $bank_names {
-    set target [expr {[dict get [mean_arrival [dict get $facing $name]] $slow_corner] - [dict get $bank_port_insertion_ns $slow_corner]}]
-    set late [expr {max($late, [dict get [rise_arrival [dict get $bank_pins $name]] $slow_corner] - $target)}]
+  dict for {name now} [lateness] {
+    if {$name ne "ring"} {
+      set late [expr {max($late, $now + [dict get $error $name])}]
+    }
   }
   if {$late <= $balance_tolerance || [insert_delay [list [$tree_root findITerm A]] $late] eq ""} {
     break
@@ -140,15 +168,14 @@ for {set round 0} {$round < 8} {incr round} {
   incr root_delays
 }
 
-# Then each bank pin, SRAM pin and the ring root up to its target
+# Then each bank pin and the ring root up to its target
 set entries {}
 foreach name $bank_names {
   set iterm [dict get $bank_pins $name]
   lappend entries [list [[driven_instance $iterm] findITerm A] [list $iterm] \
-    [dict get $facing $name] [dict get $bank_port_insertion_ns $slow_corner]]
+    [dict get $facing $name] [expr {[dict get $bank_port_insertion_ns $slow_corner] + [dict get $error $name]}]]
 }
-lappend entries {*}$sram_entries
-lappend entries [list $ring_pad_pin $ring_registers $free_registers 0.0]
+lappend entries [list $ring_pad_pin $ring_registers $free_registers [dict get $error ring]]
 set pin_delays [balance $entries]
 
 detailed_placement
@@ -157,6 +184,7 @@ estimate_parasitics -global_routing
 
 puts $clock_report "delay_cells_root $root_delays"
 puts $clock_report "delay_cells_pins $pin_delays"
+set ::arrival_parasitics -global_routing
 clock_figures after $clock_report
 close $clock_report
 puts "Clock on global routes: $root_delays delay cells at the register tree root, $pin_delays at bank, SRAM and ring pins"

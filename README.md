@@ -63,8 +63,8 @@ check) and passes.
 | coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | sign-off 024, 025 |
 
 What is open on the top, each with its figure in `signoff/pending`: routing on the new outline with
-the clock tree balanced again on global route parasitics (`flow/acq_top/clock_route.tcl`, written and
-not yet run to the end); a repair on extracted parasitics after routing for the long detoured nets
+the clock tree balanced again on global route parasitics (`flow/acq_top/clock_route.tcl`: banks
+within 0.14 ns of their facing registers at ss on global routes, run 027, not yet extracted); a repair on extracted parasitics after routing for the long detoured nets
 (not yet written); the clock-stage delay cell that drives a long wire to one clock gate (run 026);
 the last antenna net; flat timing on sign-off outputs; and `make signoff` and `make release` end to
 end.
