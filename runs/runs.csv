@@ -25,3 +25,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 025-bank-outline-118,2026-12-22,4362d46,acq_bank,signoff,3.026,0.000,0.094,0,0,107732.1,10074,layout_growth 1.18: 345.46 x 690.92 um; SIGNOFF PASS with --record; utilisation 49.04%, 12.03 mW, IR 0.009%, port-register insertion 2.377 ns ss 0.912 ns ff
 026-top-outline-143,2026-12-22,4362d46,acq_top,cts,-1.137,-90.162,-1.192,,,205296.9,,top at layout_growth 1.43 (3179.06 x 2390.88 um): placed 44.27% of the L core; clock stage leaves a 1.8 ns delay cell driving a long wire to u_replay3.u_depuncture's clock gate (hold -1.19 ns ss); setup misses are the flow SDC's scan_en crossing
 027-top-clock-on-global-routes,2026-12-22,de2ac91,acq_top,route,,,,0,,,,route-stage clock balance (flow/acq_top/clock_route.tcl): bank lateness on global routes from 0.46-0.55 ns to -0.14 to -0.05 ns at ss with 1 root and 2 pin delay cells; routing not finished at commit
+028-top-final-new-outline,2026-12-22,9c32740,acq_top,final,-2.104,-170.541,0.068,0,0,228817.0,19909,new outline routed and streamed: 0 router and 0 antenna violations; 45.02% of the L core; flow SDC setup not read; no sign-off run yet

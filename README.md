@@ -31,8 +31,9 @@ Not signed off. The channel bank passes a whole sign-off run on its new outline 
 025, recorded in `runs/signoff.csv`). The top reached GDS and a whole sign-off run on its previous
 outline (run 024: 26 checks pass; antenna, slack, clocks and electrical fail, and the record is
 missing since a failing run is not recorded), and flat timing across both levels failed its skew
-budget there (run 022). The top now stands on an outline sized from its measured growth, is placed
-and has its clock tree (run 026), and is not routed. Open items stand in `signoff/pending`.
+budget there (run 022). The top now stands on an outline sized from its measured growth and is routed
+and streamed to GDS there (run 028: 0 router and antenna violations, 45.02% of the L core), with no
+sign-off run yet. Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL, bench and model are frozen at 76a661d, the last commit that changed
 `rtl/`, `tb/` or `model/`. No report since has called for an RTL change: the top's misses are in its
