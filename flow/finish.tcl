@@ -5,7 +5,8 @@ source flow/load.tcl
 # Slow and fast corners
 source flow/scenes.tcl
 
-read_db $build/5_route.odb
+# The routed database, or the post-route ECO's where the block has that stage
+read_db [expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "$build/5_route.odb"}]
 
 # Supply connections of every cell, decap and fill included
 check_placement -verbose

@@ -2,6 +2,10 @@
 
 THREADS ?= 8
 FLOW_BLOCKS := acq_bank acq_top
+# Blocks whose final stage reads a post-route ECO (flow/eco.tcl) on extracted
+# parasitics. The bank's extracted figures need no repair (no slew or
+# capacitance misses, setup +1.98 ns and hold +0.08 ns on its own extraction).
+ECO_BLOCKS := acq_top
 export THREADS
 
 # Each stage reruns when the content of its inputs changes. A stamp file holds
@@ -87,19 +91,28 @@ build/$(1)/4_cts.odb: build/$(1)/hash/4_cts
 	@cat build/$(1)/reports/4_cts.rpt
 
 build/$(1)/hash/5_route: build/$(1)/4_cts.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/route.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl) flow/load.tcl FORCE
+		flow/route.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl) flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/5_route.odb: build/$(1)/hash/5_route
 	$$(call run_stage,$(1),routing,build/$(1)/reports/5_route.log,BLOCK=$(1) openroad -no_init -exit flow/route.tcl)
 	@cat build/$(1)/reports/5_route.rpt
 
+# Post-route ECO on extracted parasitics, for the blocks that have it
+build/$(1)/hash/5_1_eco: build/$(1)/5_route.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
+		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_exceptions.tcl) flow/load.tcl FORCE
+	$$(hash_inputs)
+build/$(1)/5_1_eco.odb: build/$(1)/hash/5_1_eco
+	$$(call run_stage,$(1),post-route ECO,build/$(1)/reports/5_1_eco.log,BLOCK=$(1) openroad -no_init -exit flow/eco.tcl)
+	@cat build/$(1)/reports/5_1_eco.rpt
+
 # The GDS stands for the final stage's outputs: database, DEF, netlist,
 # parasitics at each corner and the GDS itself
-build/$(1)/hash/6_final: build/$(1)/5_route.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
+$(1)_ROUTED := build/$(1)/$(if $(filter $(1),$(ECO_BLOCKS)),5_1_eco,5_route).odb
+build/$(1)/hash/6_final: $$($(1)_ROUTED) $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
 		flow/finish.tcl flow/scenes.tcl flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/6_final.gds: build/$(1)/hash/6_final
-	$$(call run_stage,$(1),final stage,build/$(1)/reports/6_final.log,BLOCK=$(1) openroad -no_init -exit flow/finish.tcl)
+	$$(call run_stage,$(1),final stage,build/$(1)/reports/6_final.log,BLOCK=$(1) ROUTED_DB=$$($(1)_ROUTED) openroad -no_init -exit flow/finish.tcl)
 	@cat build/$(1)/reports/6_final.rpt
 endef
 

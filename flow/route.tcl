@@ -5,22 +5,11 @@ source flow/load.tcl
 # Slow and fast corners
 source flow/scenes.tcl
 
-read_db $build/4_cts.odb
-source $wire_rc
-set ::clock_tree_built 1
-read_constraints $flow_sdc
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
-set_dont_use [get_lib_cells $dont_use_cells]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set stage_db $build/4_cts.odb
+source flow/routed_setup.tcl
 
 # Global route
-# The lower layers give up more of their tracks, met1 most because the rails
-# and pin access take much of it. Global routes that leave room there let
-# detailed routing converge in fewer passes.
-set_global_routing_layer_adjustment met1 0.60
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.20
-set_global_routing_layer_adjustment met4 0.15
+source flow/grt_layers.tcl
 pin_access
 utl::teeStringBegin
 global_route -congestion_report_file $build/reports/5_route_congestion.rpt -verbose
@@ -67,40 +56,17 @@ if {[info exists antenna_jumpers_only] && $antenna_jumpers_only} {
 }
 check_placement -verbose
 
-# Decap and fill in the free sites
-# They go in before detailed routing, because decap cells placed next to
-# routed wires can break met1 spacing. Fill cells take the gaps of one and
-# two sites.
-set filler_cells {}
-foreach size {12 8 6 4 3} {
-  lappend filler_cells sky130_fd_sc_hd__decap_$size
-}
-lappend filler_cells sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-filler_placement $filler_cells
-global_connect
+# Decap and fill in the free sites, before detailed routing
+source flow/fill.tcl
+fill_free_sites
 
 # Detailed route
 set route_arguments [list -output_drc $build/reports/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 # Antennas left after detailed routing
-# Each round frees the filled sites that its diodes need, then fills again.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  remove_fillers
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  filler_placement $filler_cells
-  global_connect
-  detailed_route {*}$route_arguments
-  incr antenna_rounds
-}
-set route_violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $build/reports/5_route_antennas.rpt
-set antenna_violations [ant::antenna_violation_count]
-
-if {![design_is_routed -verbose]} {
-  error "some nets are not routed"
-}
+set antenna_rounds [antenna_rounds {detailed_route {*}$route_arguments}]
+lassign [routed_violations $build/reports/5_route_antennas.rpt] route_violations antenna_violations
 write_db $build/5_route.odb
 
 # Report

@@ -52,6 +52,51 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# Clock gates beside their registers
+# Placement puts a clock gate near the logic of its enable, in run 029 up to
+# 784 um from the registers that it clocks (28 of the 75 gates more than
+# 100 um away). The gate then drove that wire itself: u_replay3.u_depuncture's
+# stage gate, 394 um from its 12 registers, had 0.8 ns of slew at its output
+# at ss, its registers came 2.2 ns after the free ones and hold missed by
+# 1.19 ns after the stage's repair (runs 026 and 029). The tree builder
+# moves each gate to the mean place of its registers, but that can fall on
+# a macro: this gate's registers lie both above and below an SRAM, and
+# legalization took the gate 213 um down from there and the root buffer of
+# its gated tree 213 um up. Once the tree is built, each gate therefore
+# moves to the register nearest to its registers' mean place, and so does
+# the root buffer of its gated tree where it has one. The enable crosses
+# the distance instead, within the cycle that its setup check against the
+# gate allows. Legalization follows the stage's repair.
+set gates_moved 0
+foreach inst [$block_db getInsts] {
+  if {![string match "*dlclkp*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set places [lmap iterm [lindex [tree_sinks $gated_net] 0] {[$iterm getInst] getLocation}]
+  if {![llength $places]} {
+    continue
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places])}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places])}]
+  lassign [lindex [lsort -real -index 0 [lmap place $places {
+    list [expr {abs([lindex $place 0] - $mean_x) + abs([lindex $place 1] - $mean_y)}] {*}$place
+  }]] 0] distance x y
+  $inst setLocation $x $y
+  set buffers {}
+  foreach iterm [$gated_net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$load getMaster] isSequential]} {
+      lappend buffers $load
+    }
+  }
+  if {[llength $buffers] == 1} {
+    [lindex $buffers 0] setLocation $x $y
+  }
+  incr gates_moved
+}
+puts "Clock gates: $gates_moved moved beside their registers"
+
 # Buffer at the clock pin
 # The tree's root stands amid the sinks, 760 um from the pin. Driven from the
 # pin, that wire took 1.8 ns at ss.
@@ -212,7 +257,18 @@ puts "Bank clock pins: $root_delays delay cells at the register tree root, [bala
 # paths between the domains are timed as on one clock. The ring tree is
 # therefore delayed at its root to the core registers' mean arrival: 2.8 ns
 # apart at ss, they failed hold by up to 2.1 ns in that mode.
-set ring_root [[lindex [[[$block_db findBTerm clk_ring] getNet] getITerms] 0] getInst]
+# A buffer beside the ring clock pin drives the wire to the ring tree's
+# root. Without it the pin drove that wire itself, with its antenna diodes,
+# at 1.12 ns of slew on extracted parasitics at ss (run 029).
+set ring_port [$block_db findBTerm clk_ring]
+set ring_root [[lindex [[$ring_port getNet] getITerms] 0] getInst]
+lassign [pin_center $ring_port] ring_x ring_y
+set core_box [$block_db getCoreArea]
+set ring_x [expr {min(max($ring_x, [ord::dbu_to_microns [$core_box xMin]] + 5.0), [ord::dbu_to_microns [$core_box xMax]] - 5.0)}]
+set ring_y [expr {min(max($ring_y, [ord::dbu_to_microns [$core_box yMin]] + 2.72), [ord::dbu_to_microns [$core_box yMax]] - 5.44)}]
+set ring_loads [pin_names [lmap iterm [[$ring_port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+insert_buffer -net [[$ring_port getNet] getName] -load_pins $ring_loads -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+  -location [list $ring_x $ring_y] -buffer_name ring_input_buffer -net_name clk_ring_root
 set ring_registers [lindex [tree_sinks [[$ring_root getFirstOutput] getNet]] 0]
 puts "Ring clock: [balance [list [list [$ring_root findITerm A] $ring_registers $free_registers 0.0]]] delay cells at its root"
 

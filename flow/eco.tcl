@@ -1,0 +1,211 @@
+# Post-route ECO: repair on extracted parasitics of the routed database
+#
+# The routing stage repairs on global route estimates. Detailed routing then
+# takes some long nets round the macros, and their extracted slews and delays
+# come out well above the estimates (run 024: 23 pins over the slew limit,
+# worst 2.73 ns on a net detoured about 1 mm). This stage extracts the routed
+# database at the slow and fast corners, repairs slew, capacitance, setup and
+# hold on those parasitics, lets only the new and resized cells move, and
+# routes again only the nets whose pins changed or moved.
+#
+# In: build/BLOCK/5_route.odb. Out: build/BLOCK/5_1_eco.odb and the report
+# build/BLOCK/reports/5_1_eco.rpt with the figures before repair and what
+# the repair changed.
+
+source flow/load.tcl
+
+# Slow and fast corners
+source flow/scenes.tcl
+
+# ECO_SOURCE_DB names another routed database for a trial of this stage
+set stage_db [expr {[info exists ::env(ECO_SOURCE_DB)] ? $::env(ECO_SOURCE_DB) : "$build/5_route.odb"}]
+source flow/routed_setup.tcl
+
+# A block's own exceptions for this repair
+if {[file exists flow/$block/eco_exceptions.tcl]} {
+  source flow/$block/eco_exceptions.tcl
+}
+
+# Extracted parasitics, the same rules as the final stage: maximum RC at the
+# slow corner, minimum at the fast one. Extraction runs in a child session
+# (flow/extract.tcl), because it rewrites the wires of the database that it
+# reads, and this session routes its database again.
+file mkdir $build/objects
+proc extract_corners {tag database} {
+  global build slow_corner fast_corner
+  set prefix $build/objects/5_1_eco_$tag
+  exec env EXTRACT_DB=$database EXTRACT_PREFIX=$prefix \
+    EXTRACT_CORNERS=[list $slow_corner max $fast_corner min] \
+    openroad -no_init -exit flow/extract.tcl > $build/reports/5_1_eco_extract_$tag.log 2>@1
+  foreach scene [list $slow_corner $fast_corner] {
+    read_spef -corner $scene ${prefix}_$scene.spef
+  }
+}
+
+# Worst slacks at each corner and the pins over their slew or capacitance limit
+proc eco_figures {} {
+  global slow_corner fast_corner
+  set figures {}
+  foreach scene [list $slow_corner $fast_corner] {
+    set scene_object [sta::find_scene $scene]
+    foreach {side kind} {max setup min hold} {
+      dict set figures ${scene}_${kind}_wns_ns \
+        [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]]]
+      dict set figures ${scene}_${kind}_tns_ns \
+        [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]]
+    }
+  }
+  dict set figures slew_violations [sta::max_slew_violation_count]
+  dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+  return $figures
+}
+
+# Each net's pins and their places, to find the nets that the repair changed
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list PORT [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Global routes first: the global router follows every netlist change that
+# repair makes from here on, and crashed when it had no routes (signal 11 in
+# addDirtyNet). The routed wires stay as they are.
+source flow/grt_layers.tcl
+global_route
+extract_corners before $stage_db
+set before [eco_figures]
+report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_eco_electrical_before.rpt
+report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 > $build/reports/5_1_eco_setup_before.rpt
+
+set signatures_before [net_signatures]
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the extracted parasitics
+# Fill and decap come out first so that new buffers find room. The repair
+# keeps small margins, since these parasitics are the ones sign-off reads.
+# The global router takes each changed net as dirty and routes it again at
+# the end of the round; the others keep the extracted parasitics.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+# Setup repair keeps to resizing and pin swaps. Buffer removal crashed the
+# resizer (signal 11 in stitchTrees, run 029), and rebuffering stopped on
+# nets whose global routes missed a pin (RSZ-0074, runs 029 and 030); each
+# would also move more wires. Hold repair inserts its delay buffers.
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 \
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning
+
+# Only new and resized cells move: the others are locked around legalisation
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Routing again for the nets whose pins changed or moved
+set signatures_after [net_signatures]
+set rerouted 0
+dict for {name pins} $signatures_after {
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/5_1_eco_congestion.rpt
+
+# Fill, detailed route and antennas, as in the routing stage
+source flow/fill.tcl
+fill_free_sites
+set route_arguments [list -output_drc $build/reports/5_1_eco_drc.rpt -verbose 1]
+
+# The detailed router can stop on a pin of an untouched net next to a new
+# or moved cell (DRT-1231, no access point; run 029 on
+# u_replay1.u_writer.write_select_n_reg/SCE). That net's wire goes too, and
+# the router starts again.
+set access_retries 0
+proc route_eco {} {
+  global route_arguments access_retries
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || $access_retries >= 20} {
+      error $message
+    }
+    set pin [get_pins $pin_name]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: wire of [$net getName] removed for pin $pin_name, routing again"
+    incr access_retries
+  }
+}
+route_eco
+set antenna_rounds [antenna_rounds route_eco]
+lassign [routed_violations $build/reports/5_1_eco_antennas.rpt] route_violations antenna_violations
+write_db $build/5_1_eco.odb
+
+# The final stage extracts this database again and reports its timing and
+# electrical figures (6_final.rpt, 6_final_electrical.rpt).
+
+set added 0
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set report [open $build/reports/5_1_eco.rpt w]
+dict for {name value} $before {
+  puts $report "before_$name $value"
+}
+puts $report "cells_added $added"
+puts $report "cells_resized $resized"
+puts $report "nets_rerouted $rerouted"
+puts $report "access_retries $access_retries"
+puts $report "antenna_rounds $antenna_rounds"
+puts $report "route_violations $route_violations"
+puts $report "antenna_violations $antenna_violations"
+puts $report "seconds [stage_seconds]"
+close $report
