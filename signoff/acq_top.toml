@@ -58,7 +58,7 @@ sources.VDD = [
   ["met5", 1.600, 1697.280], ["met5", 1.600, 1751.680], ["met5", 1.600, 1806.080], ["met5", 1.600, 1860.480],
   ["met5", 1.600, 1914.880], ["met5", 1.600, 1969.280], ["met5", 1.600, 2023.680], ["met5", 1.600, 2078.080],
   ["met5", 1.600, 2132.480], ["met5", 1.600, 2186.880], ["met5", 1.600, 2241.280], ["met5", 1.600, 2295.680],
-  ["met5", 1.600, 2350.080], ["met5", 1589.530, 1207.680]
+  ["met5", 1.600, 2350.080]
 ]
 sources.VSS = [
   ["met5", 3177.460, 38.080], ["met5", 1.600, 38.080], ["met5", 3177.460, 92.480], ["met5", 1.600, 92.480],
@@ -78,7 +78,7 @@ sources.VSS = [
   ["met5", 1.600, 1670.080], ["met5", 1.600, 1724.480], ["met5", 1.600, 1778.880], ["met5", 1.600, 1833.280],
   ["met5", 1.600, 1887.680], ["met5", 1.600, 1942.080], ["met5", 1.600, 1996.480], ["met5", 1.600, 2050.880],
   ["met5", 1.600, 2105.280], ["met5", 1.600, 2159.680], ["met5", 1.600, 2214.080], ["met5", 1.600, 2268.480],
-  ["met5", 1.600, 2322.880], ["met5", 1.600, 2377.280], ["met5", 1589.530, 1207.680]
+  ["met5", 1.600, 2322.880], ["met5", 1.600, 2377.280]
 ]
 
 [[allow]]

@@ -79,6 +79,12 @@ puts $sources "\[power\]"
 foreach net_name {VDD VSS} {
   set points {}
   foreach pin [[[ord::get_db_block] findBTerm $net_name] getBPins] {
+    # The port's first pin holds every strap end as one shape list, and the
+    # middle of its bounding box lies on no wire (sign-off's IR check
+    # stopped on it for VSS, run 030); the feed pins have one box each.
+    if {[llength [$pin getBoxes]] != 1} {
+      continue
+    }
     set box [$pin getBBox]
     lappend points [format {["met5", %.3f, %.3f]} \
       [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
