@@ -3,14 +3,17 @@
 # The routing stage repairs on global route estimates. Detailed routing then
 # takes some long nets round the macros, and their extracted slews and delays
 # come out well above the estimates (run 024: 23 pins over the slew limit,
-# worst 2.73 ns on a net detoured about 1 mm). This stage extracts the routed
-# database at the slow and fast corners, repairs slew, capacitance, setup and
-# hold on those parasitics, lets only the new and resized cells move, and
-# routes again only the nets whose pins changed or moved.
+# worst 2.73 ns on a net detoured about 1 mm). This stage first routes again
+# the nets that detailed routing took far round (wire more than twice the
+# pins' spread plus 150 um), then extracts the database at the slow and fast
+# corners, repairs slew, capacitance, setup and hold on those parasitics,
+# lets only the new and resized cells move, and routes again only the nets
+# whose pins changed or moved.
 #
 # In: build/BLOCK/5_route.odb. Out: build/BLOCK/5_1_eco.odb and the report
 # build/BLOCK/reports/5_1_eco.rpt with the figures before repair and what
-# the repair changed.
+# the repair changed, and reports/5_1_eco_detours.rpt with each rerouted
+# net's wire length before and after.
 
 source flow/load.tcl
 
@@ -81,12 +84,77 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Global routes first: the global router follows every netlist change that
-# repair makes from here on, and crashed when it had no routes (signal 11 in
-# addDirtyNet). The routed wires stay as they are.
+# Global routes are needed in the session before repair: the global router
+# follows every netlist change that repair makes, and crashed when it had no
+# routes (signal 11 in addDirtyNet). They are made after the detoured wires
+# below are removed.
+
+# Detoured nets routed again
+# Detailed routing met a crowded strip above the banks and took some nets
+# far round it: one trunk net of the register tree ran 2,702 um for 394 um
+# of pin spread, down a channel between banks, along the die's bottom edge
+# and up the next channel, and brought half the registers 0.6 ns late (run
+# 030). Routed again once everything else stands, with fresh global routes,
+# it took 480 um. Every net whose wire is more than twice its pins' spread
+# plus 150 um loses its wire and is routed again here, before extraction.
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return [ord::dbu_to_microns $length]
+}
+proc pin_spread {net} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set detoured {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set length [wire_length [$net getWire]]
+  set spread [pin_spread $net]
+  if {$length > 2.0 * $spread + 150.0} {
+    lappend detoured [list [$net getName] [format %.0f $length] [format %.0f $spread]]
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# Global routes come after the wires go: with them in place, the global
+# router followed the old detours and the nets came back as long as before.
 source flow/grt_layers.tcl
 global_route
-extract_corners before $stage_db
+set route_arguments [list -output_drc $build/reports/5_1_eco_detour_drc.rpt -verbose 1]
+set detour_report [open $build/reports/5_1_eco_detours.rpt w]
+puts $detour_report "net routed_um_before pin_spread_um routed_um_after"
+if {[llength $detoured]} {
+  detailed_route {*}$route_arguments
+  foreach entry $detoured {
+    puts $detour_report "$entry [format %.0f [wire_length [[[ord::get_db_block] findNet [lindex $entry 0]] getWire]]]"
+  }
+}
+close $detour_report
+set rerouted_db $build/objects/5_1_eco_rerouted.odb
+write_db $rerouted_db
+extract_corners before $rerouted_db
 set before [eco_figures]
 report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_eco_electrical_before.rpt
 report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {slew cap fanout} \
@@ -105,6 +173,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the end of the round; the others keep the extracted parasitics.
 remove_fillers
 global_route -start_incremental
+
+# A block's own edits
+if {[file exists flow/$block/eco_edits.tcl]} {
+  source flow/$block/eco_edits.tcl
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 # Setup repair keeps to resizing and pin swaps. Buffer removal crashed the
 # resizer (signal 11 in stitchTrees, run 029), and rebuffering stopped on
@@ -204,6 +278,7 @@ puts $report "cells_added $added"
 puts $report "cells_resized $resized"
 puts $report "nets_rerouted $rerouted"
 puts $report "access_retries $access_retries"
+puts $report "detoured_nets_rerouted [llength $detoured]"
 puts $report "antenna_rounds $antenna_rounds"
 puts $report "route_violations $route_violations"
 puts $report "antenna_violations $antenna_violations"
