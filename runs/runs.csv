@@ -30,3 +30,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 030-top-signoff-eco,2026-12-22,a003caf,acq_top,signoff,1.434,,0.001,0,0,228733.1,20000,gates beside registers and ring pin buffer; post-route ECO (135 hold buffers); sign-off 27 pass: slack antenna drc lvs pass; fail electrical 7 pins (2 detoured nets) and clocks (port skew 0.573 ns, pin slew 592 ps tt) from a trunk net detoured 2 mm; ir passes at 0.58% once a bogus feed point is dropped; flat skew 1021 ps
 031-top-detours-rerouted,2026-12-22,7331558,acq_top,signoff,1.620,,-0.003,0,0,226970,,ECO reroutes 36 detoured nets (clock trunk 2702 to 480 um); sign-off 28 pass: electrical ir drc lvs pass; fail hold shift ff -0.0033 ns (3 core-to-ring endpoints) and clock pin slew 303 ps tt; flat skew 484-592 ps ss
 032-top-clock-leaf-split,2026-12-22,7331558,acq_top,signoff,,,-0.265,0,0,227261.7,19856,ECO splits 6 clock leaves and adds 20 delay cells before the ring result registers; sign-off: hold -0.265 ns inside a split stage group and clock pin slew 437 ps tt; leaf split reverted
+033-top-signoff,2026-12-22,df8c532,acq_top,signoff,1.622,,0.025,0,0,227129.1,19842,ECO with detours rerouted and ring result delay cells; sign-off: slack electrical antenna ir pass; clocks fail on clock pin slew 303 ps tt (18 pins); flat setup +1.244 hold +0.025 skew 482-590 ps ss; utilization 44.99%

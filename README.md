@@ -15,7 +15,7 @@ scan.
 
 ![acq_top routed layout](doc/images/acq_top.png)
 
-*The routed top of run 030, 3,179 x 2,391 um with the Viterbi decoder's notch at the northeast,
+*The routed top of run 033, 3,179 x 2,391 um with the Viterbi decoder's notch at the northeast,
 metal layers (same script on its `6_final.gds`).*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -28,50 +28,47 @@ with a record of each run that decided something.
 
 Not signed off. The channel bank passes a whole sign-off run (SIGNOFF PASS, recorded as run 025 in
 `runs/signoff.csv`, and again on this session's rebuild with the same figures). The top is routed,
-repaired on extracted parasitics by a post-route ECO stage, streamed to GDS and run through the whole
-sign-off command (run 030): 27 checks pass, among them slack in every mode and corner, antenna, DRC
-and LVS; electrical (7 pins on two detoured nets) and clocks (port-register skew 0.573 ns at ss,
-clock pin slew 592 ps at tt) fail, and the IR check, which stopped on a wrong feed point in the
-configuration, passes at 0.58% once that point is dropped. Flat timing across both levels meets setup
-and hold but misses its bank-boundary skew budget. Both clock misses and the flat skew come from one
-trunk net of the top's register tree that detailed routing took about 2 mm round the banks (runs/030).
-Open items stand in `signoff/pending`.
+repaired on its own extraction by a post-route ECO stage that first routes detoured nets again,
+streamed to GDS and run through the whole sign-off command (run 033). Every check passes except
+clocks, where 18 register clock pins on leaves that span a replay SRAM slew 303 ps at tt against
+150 ps; slack in every mode and corner, electrical, antenna, IR, DRC and LVS pass. Flat timing across
+both levels meets setup and hold and misses its bank-boundary skew budget at ss (590 ps against
+250 ps). Open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL, bench and model are frozen at 76a661d, the last commit that changed
 `rtl/`, `tb/` or `model/`. No report since has called for an RTL change: the top's misses are in its
 clock tree and its routing. Any later RTL change needs a reason from a report, a review or a failing
 test. Coverage runs in every whole sign-off run of both levels (the `coverage` check) and passes.
 
-Figures of run 030 come from the flow at a003caf; the IR figure from the sign-off configuration
-with the feed point corrected, committed after it.
+Figures of run 033 come from the flow at df8c532, with the ECO and final stages run by hand on
+run 030's routed database (runs/033). `make signoff` has not yet rebuilt them from a clean checkout.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 025 at 4362d46; rebuilt at a003caf, same figures |
-| top sign-off | SIGNOFF PASS | FAIL: electrical 7 pins over the slew limit (worst 2.608 ns), clocks (port skew 0.573 ns at ss against 0.5, clock pin slew 592 ps at tt against 150); 27 checks pass, slack, antenna, DRC and LVS among them; IR 0.58% with the corrected feed points | 030 at a003caf |
-| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +3.026 ns setup at ss, +0.094 ns hold at ff; top +1.434 ns setup (output setup, ss), +0.001 ns hold (shift, ff) (sign-off, extracted) | bank 025; top 030 |
-| flat timing across the hierarchy | bank-boundary skew at most 250 ps | setup +1.248 ns, hold +0.001 ns, SRAM read paths met; skew 937 to 1,021 ps at ss, 323 to 354 ps at ff (fail) | 030 (sign-off outputs) at a003caf |
+| top sign-off | SIGNOFF PASS | FAIL on clocks only (29 checks pass): clock pin slew 303 ps at tt against 150 (18 pins); slack, electrical, antenna, IR, DRC and LVS pass | 033 at df8c532 |
+| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +3.026 ns setup at ss, +0.094 ns hold at ff; top: +1.622 ns setup, +0.025 ns hold, every mode and corner (sign-off, extracted) | bank 025; top 033 |
+| flat timing across the hierarchy | bank-boundary skew at most 250 ps | setup +1.244 ns, hold +0.025 ns, SRAM read paths met; skew 482 to 590 ps at ss (fail), 154 to 196 ps at ff | 033 (sign-off outputs) at df8c532 |
 | placed slack at ss, within 5% of the period | at least -0.625 ns | bank +3.215 ns (flow SDC); top -1.161 ns with the flow SDC's free `test_mode` into the banks, +1.501 ns in func and bist on the previous outline | bank 008; top 026, 014 |
 | throughput | one pair per cycle per carrier | 1000 pairs per 1,000 cycles, lowest carrier | bench `test=workload`, sign-off 025 |
 | lock decision | within 256 cycles of a window's last symbol | 213 cycles | bench `test=workload`, sign-off 025 |
 | MBIST run | under 40,000 cycles | 10,297 cycles | bench `test=bist`, sign-off 025 |
 | cells, first synthesis | about 16,000 per bank and at the top | bank 9,122, top 14,301 without its banks | 025, 026 |
 | hypothesis slots | 46 to 96, 92 planned | 92 | `rtl/acq_pkg.sv` |
-| utilization | 45% top, 50% bank | bank 49.04% final; top 45.01% final (open), 44.27% placed | 025; 030; 026 (`make floorplan-check`) |
+| utilization | 45% top, 50% bank | bank 49.04% final; top 44.99% final, 44.27% placed | 025; 033; 026 (`make floorplan-check`) |
 | outline | L at 45% top, 50% bank | bank 345.46 x 690.92 um; top 3,179.06 x 2,390.88 um, notch 1,421.40 x 946.56 um | doc/spec.rst, Floorplan |
 | bank port-register spread | 100 ps | 13.8 ps at ss, 6.5 ps at ff | `scripts/bank_port_skew.tcl` on run 025 |
-| static IR drop | 2% top, 1% bank | bank 0.009%; top 0.58% | 025; 030 (`--only ir`) |
-| power | | bank 12.03 mW; top 159.1 mW with each SRAM at its 10 mW estimate | 025; 030 |
+| static IR drop | 2% top, 1% bank | bank 0.009%; top 0.58% | 025; 033 |
+| power | | bank 12.03 mW; top 158.9 mW with each SRAM at its 10 mW estimate | 025; 033 |
 | scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` |
-| scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels (run 030 and the rebuilt bank); pass on the flat gate netlist | `make scan-sim-* SCAN_STAGE=6_final`, `make fourstate` |
-| mutants | 26 of 30, 14 of 20 in control | top 27/30 and 17/20, bank 27/30 and 15/20 | sign-off 030, 025 |
-| coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | sign-off 030, 025 |
+| scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels (run 033 and the rebuilt bank); pass on the flat gate netlist | `make scan-sim-* SCAN_STAGE=6_final`, `make fourstate` |
+| mutants | 26 of 30, 14 of 20 in control | top 27/30 and 17/20, bank 27/30 and 15/20 | sign-off 033, 025 |
+| coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | sign-off 033, 025 |
 
-What is open on the top, each with its figure in `signoff/pending`: the trunk net of the register
-tree that detailed routing detoured round the banks (clock port skew, clock pin slew and the flat
-bank-boundary skew), two detoured data nets over the slew limit, and utilization 0.01 point over 45%.
-`make signoff` and `make release` have not yet run end to end from a clean checkout; each stage they
-call has run this session.
+What is open on the top, each with its figure in `signoff/pending`: the clock pin slew on the leaves
+of the depuncture and BIST collar gates, and the bank pins' clock balance, which the routing stage
+struck before the ECO shortened the bank clock trunk. `make signoff` and `make release` have not yet
+run end to end from a clean checkout; each stage they call has run this session.
 
 The bank's estimate of 16,000 cells was far above what its structure needs: twenty shared syndrome
 formers feed 92 counters, and the bank synthesizes to about 9,100 cells with all 92 slots, the most
