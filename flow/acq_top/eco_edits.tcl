@@ -6,8 +6,8 @@
 # three of them 1 to 3 ps short of hold at ff (u_ring_node.result_data_q[14],
 # [22] and [0], run 031). The flow SDC cuts hold between the clocks, as it
 # must for the functional crossing, so repair never sees these paths. A
-# delay cell in front of each of the 32 registers' D pins gives them about
-# 0.1 ns at ff; the crossing's setup bound is 12.5 ns.
+# delay cell goes in front of the D pin of each result data register that
+# the netlist holds (20 in run 033); the crossing's setup bound is 12.5 ns.
 set result_delays 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match {u_ring_node.result_data_q*_reg} [$inst getName]]} {
