@@ -49,8 +49,14 @@ set_output_delay {*}$ring_outside -max 18.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
 
 # Scan ports
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in* scan_en test_mode}]
+# Top chain 3 starts on the ring node's flops, so scan_in[3] counts from the
+# ring registers' mean arrival, as in the functional and BIST modes. Counted
+# from the core registers' it missed hold by 0.017 ns at ff (run 035, trial
+# A), where the ring tree came 0.3 ns after the core registers' mean.
+set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_en test_mode}]
+set_input_delay {*}$ring_outside -max 10.0 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$core_outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 

@@ -89,6 +89,33 @@ proc net_signatures {} {
 # routes (signal 11 in addDirtyNet). They are made after the detoured wires
 # below are removed.
 
+# The detailed router can stop on a pin of an untouched net next to a new,
+# moved or rerouted cell (DRT-1231, no access point; run 029 on
+# u_replay1.u_writer.write_select_n_reg/SCE). That net's wire goes too, and
+# the router starts again.
+set access_retries 0
+proc route_eco {} {
+  global route_arguments access_retries
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || $access_retries >= 20} {
+      error $message
+    }
+    set pin [get_pins $pin_name]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: wire of [$net getName] removed for pin $pin_name, routing again"
+    incr access_retries
+  }
+}
+
 # Detoured nets routed again
 # Detailed routing met a crowded strip above the banks and took some nets
 # far round it: one trunk net of the register tree ran 2,702 um for 394 um
@@ -146,7 +173,7 @@ set route_arguments [list -output_drc $build/reports/5_1_eco_detour_drc.rpt -ver
 set detour_report [open $build/reports/5_1_eco_detours.rpt w]
 puts $detour_report "net routed_um_before pin_spread_um routed_um_after"
 if {[llength $detoured]} {
-  detailed_route {*}$route_arguments
+  route_eco
   foreach entry $detoured {
     puts $detour_report "$entry [format %.0f [wire_length [[[ord::get_db_block] findNet [lindex $entry 0]] getWire]]]"
   }
@@ -223,32 +250,6 @@ source flow/fill.tcl
 fill_free_sites
 set route_arguments [list -output_drc $build/reports/5_1_eco_drc.rpt -verbose 1]
 
-# The detailed router can stop on a pin of an untouched net next to a new
-# or moved cell (DRT-1231, no access point; run 029 on
-# u_replay1.u_writer.write_select_n_reg/SCE). That net's wire goes too, and
-# the router starts again.
-set access_retries 0
-proc route_eco {} {
-  global route_arguments access_retries
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_arguments} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || $access_retries >= 20} {
-      error $message
-    }
-    set pin [get_pins $pin_name]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "ECO: wire of [$net getName] removed for pin $pin_name, routing again"
-    incr access_retries
-  }
-}
 route_eco
 set antenna_rounds [antenna_rounds route_eco]
 lassign [routed_violations $build/reports/5_1_eco_antennas.rpt] route_violations antenna_violations

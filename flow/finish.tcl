@@ -53,13 +53,11 @@ exec klayout -zz \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # Parasitics at each corner's RC: maximum at the slow corner, nominal at
-# the typical one, minimum at the fast one
-set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-define_process_corner -ext_model_index 0 X
-foreach {spef_corner rc} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
-  extract_parasitics -ext_model_file $rc_rules.$rc.calibre
-  write_spef $build/6_final_$spef_corner.spef
-}
+# the typical one, minimum at the fast one, from the final database by
+# flow/extract.tcl in a session of its own, as in the post-route ECO
+exec env EXTRACT_DB=$build/6_final.odb EXTRACT_PREFIX=$build/6_final \
+  EXTRACT_CORNERS=[list ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min] \
+  openroad -no_init -exit flow/extract.tcl > $build/reports/6_final_extract.log 2>@1
 foreach scene [list $slow_corner $fast_corner] {
   read_spef -corner $scene $build/6_final_$scene.spef
 }

@@ -91,7 +91,7 @@ build/$(1)/4_cts.odb: build/$(1)/hash/4_cts
 	@cat build/$(1)/reports/4_cts.rpt
 
 build/$(1)/hash/5_route: build/$(1)/4_cts.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/route.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl) flow/load.tcl FORCE
+		flow/route.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl flow/$(1)/eco_exceptions.tcl) flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/5_route.odb: build/$(1)/hash/5_route
 	$$(call run_stage,$(1),routing,build/$(1)/reports/5_route.log,BLOCK=$(1) openroad -no_init -exit flow/route.tcl)
@@ -99,7 +99,7 @@ build/$(1)/5_route.odb: build/$(1)/hash/5_route
 
 # Post-route ECO on extracted parasitics, for the blocks that have it
 build/$(1)/hash/5_1_eco: build/$(1)/5_route.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_exceptions.tcl flow/$(1)/eco_edits.tcl) flow/load.tcl FORCE
+		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_exceptions.tcl flow/$(1)/eco_edits.tcl flow/$(1)/clock_procs.tcl) flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/5_1_eco.odb: build/$(1)/hash/5_1_eco
 	$$(call run_stage,$(1),post-route ECO,build/$(1)/reports/5_1_eco.log,BLOCK=$(1) openroad -no_init -exit flow/eco.tcl)
@@ -109,7 +109,7 @@ build/$(1)/5_1_eco.odb: build/$(1)/hash/5_1_eco
 # parasitics at each corner and the GDS itself
 $(1)_ROUTED := build/$(1)/$(if $(filter $(1),$(ECO_BLOCKS)),5_1_eco,5_route).odb
 build/$(1)/hash/6_final: $$($(1)_ROUTED) $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/finish.tcl flow/scenes.tcl flow/load.tcl FORCE
+		flow/finish.tcl flow/extract.tcl flow/scenes.tcl flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/6_final.gds: build/$(1)/hash/6_final
 	$$(call run_stage,$(1),final stage,build/$(1)/reports/6_final.log,BLOCK=$(1) ROUTED_DB=$$($(1)_ROUTED) openroad -no_init -exit flow/finish.tcl)

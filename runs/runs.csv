@@ -31,3 +31,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 031-top-detours-rerouted,2026-12-22,7331558,acq_top,signoff,1.620,,-0.003,0,0,226970,,ECO reroutes 36 detoured nets (clock trunk 2702 to 480 um); sign-off 28 pass: electrical ir drc lvs pass; fail hold shift ff -0.0033 ns (3 core-to-ring endpoints) and clock pin slew 303 ps tt; flat skew 484-592 ps ss
 032-top-clock-leaf-split,2026-12-22,7331558,acq_top,signoff,,,-0.265,0,0,227261.7,19856,ECO splits 6 clock leaves and adds 20 delay cells before the ring result registers; sign-off: hold -0.265 ns inside a split stage group and clock pin slew 437 ps tt; leaf split reverted
 033-top-signoff,2026-12-22,df8c532,acq_top,signoff,1.622,,0.025,0,0,227129.1,19842,ECO with detours rerouted and ring result delay cells; sign-off: slack electrical antenna ir pass; clocks fail on clock pin slew 303 ps tt (18 pins); flat setup +1.244 hold +0.025 skew 482-590 ps ss; utilization 44.99%
+034-top-bank-pins-on-extraction,2026-12-23,eb31513,acq_top,eco,1.088,,0.026,0,0,227119.1,19843,ECO balances bank pins on its extraction after the detour pass (4 delay cells) on run 030's routed database; timing groups pass but clocks (pin slew 303 ps tt); flat timing passes: skew 91-207 ps ss
+035-top-clock-split-at-cts,2026-12-23,eb31513,acq_top,signoff-timing,,,-0.037,0,0,238550.0,20864,clock stage splits gated leaves over 300 um and buffers far gates (two trials): clock pin slew passes; trial A port skew 0.536 ns and flat skew -339 ps; trial B global routes take a register tree trunk 4415 um and repair adds 1084 cells; not landed
+036-top-eco-clock-balance,2026-12-23,eb31513,acq_top,signoff-timing,1.088,,0.026,0,0,227119.1,19843,ECO balances root banks and ring on extraction; on run 030's routed database: timing groups pass but clocks (pin slew 303 ps tt); flat timing passes

@@ -266,7 +266,12 @@ lassign [pin_center $ring_port] ring_x ring_y
 set core_box [$block_db getCoreArea]
 set ring_x [expr {min(max($ring_x, [ord::dbu_to_microns [$core_box xMin]] + 5.0), [ord::dbu_to_microns [$core_box xMax]] - 5.0)}]
 set ring_y [expr {min(max($ring_y, [ord::dbu_to_microns [$core_box yMin]] + 2.72), [ord::dbu_to_microns [$core_box yMax]] - 5.44)}]
-set ring_loads [pin_names [lmap iterm [[$ring_port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+set ring_loads {}
+foreach iterm [[$ring_port getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ring_loads [lindex [pin_names [list $iterm]] 0]
+  }
+}
 insert_buffer -net [[$ring_port getNet] getName] -load_pins $ring_loads -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
   -location [list $ring_x $ring_y] -buffer_name ring_input_buffer -net_name clk_ring_root
 set ring_registers [lindex [tree_sinks [[$ring_root getFirstOutput] getNet]] 0]

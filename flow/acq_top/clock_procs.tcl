@@ -46,12 +46,19 @@ proc mean_arrival {iterms} {
 }
 
 # Arrivals are brought up to date on the parasitics that the stage has:
-# placement in the clock stage, global routes in the routing stage.
+# placement in the clock stage, global routes in the routing stage. In the
+# post-route ECO ("extracted") they stay as read from SPEF, and a net that an
+# edit changes loses its extracted parasitics and counts its pins alone.
 if {![info exists ::arrival_parasitics]} {
   set ::arrival_parasitics -placement
 }
+proc refresh_parasitics {} {
+  if {$::arrival_parasitics ne "extracted"} {
+    estimate_parasitics $::arrival_parasitics
+  }
+}
 proc update_arrivals {} {
-  estimate_parasitics $::arrival_parasitics
+  refresh_parasitics
   sta::worst_slack_cmd max
 }
 
@@ -189,7 +196,7 @@ proc balance {entries} {
     if {!$changed} {
       break
     }
-    estimate_parasitics $::arrival_parasitics
+    refresh_parasitics
   }
   return $inserted
 }
@@ -239,7 +246,7 @@ proc climb {entries} {
       lassign [pin_center [$upper getFirstOutput]] x y
       [$pad_pin getInst] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     }
-    estimate_parasitics $::arrival_parasitics
+    refresh_parasitics
   }
 }
 

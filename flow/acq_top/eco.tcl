@@ -16,5 +16,5 @@ repair_design -slew_margin 50 -cap_margin 50
 # That port path met by 0.063 ns on global route parasitics and missed by
 # 0.196 ns once extracted, on 2 mm of buffered wire, so setup keeps a
 # 0.3 ns margin here.
-set_false_path -from [get_ports scan_en] -to [get_clocks clk_ring]
+source flow/acq_top/eco_exceptions.tcl
 repair_timing -setup -hold -setup_margin 0.3 -hold_margin $hold_margin -repair_tns 100

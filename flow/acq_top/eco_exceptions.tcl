@@ -1,5 +1,5 @@
-# Top exceptions for the post-route ECO's repair
-# As in the routing stage (flow/acq_top/eco.tcl): the flow SDC bounds scan_en
+# Top exceptions for repair in the routing stage (flow/acq_top/eco.tcl) and
+# the post-route ECO (flow/eco.tcl): the flow SDC bounds scan_en
 # into the ring node's scan enables by the crossing delay, counted from the
 # core registers' mean arrival, so those paths miss by about 1.9 ns whatever
 # repair does (run 029 on extracted parasitics), and repair would stop on
