@@ -8,7 +8,7 @@
 # pins' spread plus 150 um), then extracts the database at the slow and fast
 # corners, repairs slew, capacitance, setup and hold on those parasitics,
 # lets only the new and resized cells move, and routes again only the nets
-# whose pins changed or moved.
+# whose pins changed or moved; then extracts once more and repairs again.
 #
 # In: build/BLOCK/5_route.odb. Out: build/BLOCK/5_1_eco.odb and the report
 # build/BLOCK/reports/5_1_eco.rpt with the figures before repair and what
@@ -187,72 +187,93 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_ec
 report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {slew cap fanout} \
   -digits 3 > $build/reports/5_1_eco_setup_before.rpt
 
-set signatures_before [net_signatures]
-set masters_before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# Repair on the extracted parasitics
-# Fill and decap come out first so that new buffers find room. The repair
-# keeps small margins, since these parasitics are the ones sign-off reads.
-# The global router takes each changed net as dirty and routes it again at
-# the end of the round; the others keep the extracted parasitics.
-remove_fillers
-global_route -start_incremental
-
-# A block's own edits
-if {[file exists flow/$block/eco_edits.tcl]} {
-  source flow/$block/eco_edits.tcl
-}
-
-repair_design -slew_margin 10 -cap_margin 10
-# Setup repair keeps to resizing and pin swaps. Buffer removal crashed the
-# resizer (signal 11 in stitchTrees, run 029), and rebuffering stopped on
-# nets whose global routes missed a pin (RSZ-0074, runs 029 and 030); each
-# would also move more wires. Hold repair inserts its delay buffers.
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 \
-  -skip_buffer_removal -skip_buffering -skip_gate_cloning
-
-# Only new and resized cells move: the others are locked around legalisation
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Two rounds: the first makes the block's edits and repairs; the second
+# extracts that result again and repairs on it. The first round times the
+# nets that it changed on global route estimates, and a clock net split
+# round an SRAM came out later than those (run 032: a 0.265 ns hold miss
+# that the round did not see).
+set eco_rounds 2
+set rerouted_total 0
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+  if {$eco_round > 1} {
+    set round_db $build/objects/5_1_eco_round[expr {$eco_round - 1}].odb
+    write_db $round_db
+    extract_corners round$eco_round $round_db
+    puts "ECO round $eco_round: [eco_figures]"
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  set signatures_before [net_signatures]
+  set masters_before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
 
-# Routing again for the nets whose pins changed or moved
-set signatures_after [net_signatures]
-set rerouted 0
-dict for {name pins} $signatures_after {
-  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
-    set net [[ord::get_db_block] findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # Repair on the extracted parasitics
+  # Fill and decap come out first so that new buffers find room. The repair
+  # keeps small margins, since these parasitics are the ones sign-off reads.
+  # The global router takes each changed net as dirty and routes it again at
+  # the end of the round; the others keep the extracted parasitics.
+  remove_fillers
+  global_route -start_incremental
+
+  # A block's own edits, in the first round
+  if {$eco_round == 1 && [file exists flow/$block/eco_edits.tcl]} {
+    source flow/$block/eco_edits.tcl
+  }
+
+  repair_design -slew_margin 10 -cap_margin 10
+  # Setup repair keeps to resizing and pin swaps. Buffer removal crashed the
+  # resizer (signal 11 in stitchTrees, run 029), and rebuffering stopped on
+  # nets whose global routes missed a pin (RSZ-0074, runs 029 and 030); each
+  # would also move more wires. Hold repair inserts its delay buffers.
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 \
+    -skip_buffer_removal -skip_buffering -skip_gate_cloning
+
+  # Only new and resized cells move: the others are locked around legalisation
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    incr rerouted
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Routing again for the nets whose pins changed or moved
+  set signatures_after [net_signatures]
+  set rerouted 0
+  dict for {name pins} $signatures_after {
+    if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_eco_congestion.rpt
+
+  # Fill, detailed route and antennas, as in the routing stage
+  source flow/fill.tcl
+  fill_free_sites
+  set route_arguments [list -output_drc $build/reports/5_1_eco_drc.rpt -verbose 1]
+
+  route_eco
+  set antenna_rounds [antenna_rounds route_eco]
+  lassign [routed_violations $build/reports/5_1_eco_antennas.rpt] route_violations antenna_violations
+  incr rerouted_total $rerouted
+  if {$eco_round == 1} {
+    set masters_initial $masters_before
   }
 }
-global_route -end_incremental -congestion_report_file $build/reports/5_1_eco_congestion.rpt
-
-# Fill, detailed route and antennas, as in the routing stage
-source flow/fill.tcl
-fill_free_sites
-set route_arguments [list -output_drc $build/reports/5_1_eco_drc.rpt -verbose 1]
-
-route_eco
-set antenna_rounds [antenna_rounds route_eco]
-lassign [routed_violations $build/reports/5_1_eco_antennas.rpt] route_violations antenna_violations
+set masters_before $masters_initial
+set rerouted $rerouted_total
 write_db $build/5_1_eco.odb
 
 # The final stage extracts this database again and reports its timing and

@@ -27,7 +27,7 @@ puts "ECO: $result_delays delay cells in front of the ring node's result data re
 # The routing stage balances the bank pins and the ring tree on global
 # route parasitics, on which a trunk net can run far round: in run 030 the
 # bank clock trunk took 2,240 um, and the register tree's root was delayed
-# to match; in run 035 (trial B) a trunk of the register tree brought its
+# to match; in a later trial a trunk of the register tree brought its
 # registers 1 ns late at ss, and the stage delayed the bank pins and the
 # ring tree's root instead. The detour pass above routes such nets again
 # (the bank trunk at about 950 um), and flat timing of run 033 then found
@@ -43,6 +43,7 @@ puts "ECO: $result_delays delay cells in front of the ring node's result data re
 # buffers, whose wire delay is then left out for both (tens of ps at ss).
 set ::arrival_parasitics extracted
 source flow/acq_top/clock_procs.tcl
+source flow/acq_top/clock_split.tcl
 set block_db [ord::get_db_block]
 
 set tree_root ""
@@ -107,11 +108,20 @@ proc clock_figures {label channel} {
   }
   flush $channel
 }
+
+# Clock nets whose loads stand far apart, or far from their driver, split
+# (clock_split.tcl); 250 um of spread keeps each group on one side of an
+# SRAM
+set split_limit 250.0
+lassign [split_spread_nets [[$tree_root getFirstOutput] getNet] $split_limit] split_nets split_buffers
+set far_buffers [feed_far_gates $split_limit]
+puts "ECO: $split_nets clock nets split with $split_buffers buffers, $far_buffers buffers beside far gates"
+
 set clock_report [open $build/reports/5_1_eco_clock.rpt w]
 clock_figures before $clock_report
 
 set root_delays 0
-for {set round 0} {$round < 8} {incr round} {
+for {set root_round 0} {$root_round < 8} {incr root_round} {
   update_arrivals
   set late [tcl::mathfunc::max {*}[lmap entry [concat $bank_entries [list $ring_entry]] {entry_lateness $entry $slow_corner}]]
   if {$late <= $balance_tolerance || [insert_delay [list [$tree_root findITerm A]] $late] eq ""} {
