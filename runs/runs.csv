@@ -35,3 +35,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 035-top-clock-split-at-cts,2026-12-23,eb31513,acq_top,signoff-timing,,,-0.037,0,0,238550.0,20864,clock stage splits gated leaves over 300 um and buffers far gates (two trials): clock pin slew passes; trial A port skew 0.536 ns and flat skew -339 ps; trial B global routes take a register tree trunk 4415 um and repair adds 1084 cells; not landed
 036-top-eco-clock-balance,2026-12-23,eb31513,acq_top,signoff-timing,1.088,,0.026,0,0,227119.1,19843,ECO balances root banks and ring on extraction; on run 030's routed database: timing groups pass but clocks (pin slew 303 ps tt); flat timing passes
 037-top-eco-clock-split,2026-12-23,3d6b0fb,acq_top,signoff-timing,1.131,,0.024,0,0,228206.4,19938,ECO splits clock nets spread over 250 um or far from their driver (40 nets 63 buffers) and repairs in a second round on a new extraction; on run 030's routed database every timing group passes clocks included; flat timing passes (skew 92-213 ps ss)
+038-top-signoff-clean,2026-12-23,be17e4a,acq_top,signoff,1.131,,0.024,0,0,228206.4,19938,make signoff from a clean checkout: SIGNOFF PASS on both levels (top 30 checks); own checks and flat timing pass (skew 92-213 ps ss); make release builds both levels' views; top utilization 45.01% (target 45%)
