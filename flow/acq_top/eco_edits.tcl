@@ -27,7 +27,7 @@ puts "ECO: $result_delays delay cells in front of the ring node's result data re
 # The routing stage balances the bank pins and the ring tree on global
 # route parasitics, on which a trunk net can run far round: in run 030 the
 # bank clock trunk took 2,240 um, and the register tree's root was delayed
-# to match; in a later trial a trunk of the register tree brought its
+# to match; in run 035 (trial B) a trunk of the register tree brought its
 # registers 1 ns late at ss, and the stage delayed the bank pins and the
 # ring tree's root instead. The detour pass above routes such nets again
 # (the bank trunk at about 950 um), and flat timing of run 033 then found
@@ -117,6 +117,7 @@ lassign [split_spread_nets [[$tree_root getFirstOutput] getNet] $split_limit] sp
 set far_buffers [feed_far_gates $split_limit]
 puts "ECO: $split_nets clock nets split with $split_buffers buffers, $far_buffers buffers beside far gates"
 
+# The report's "before" figures follow the split and precede the balance
 set clock_report [open $build/reports/5_1_eco_clock.rpt w]
 clock_figures before $clock_report
 
