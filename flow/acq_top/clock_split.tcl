@@ -14,7 +14,8 @@
 # buffer beside them. In the clock stage the split upset the routing stage's
 # global routes and balance (run 035); in the post-route ECO the second
 # round's extraction and repair see it.
-proc spread_of {iterms} {
+# Width and height of the pins' centres, in um
+proc pin_extent {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -22,21 +23,20 @@ proc spread_of {iterms} {
     lappend xs $x
     lappend ys $y
   }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc spread_of {iterms} {
+  return [tcl::mathop::+ {*}[pin_extent $iterms]]
 }
 
 proc split_groups {iterms limit} {
-  if {[llength $iterms] < 2 || [spread_of $iterms] <= $limit} {
+  lassign [pin_extent $iterms] width height
+  if {[llength $iterms] < 2 || $width + $height <= $limit} {
     return [list $iterms]
   }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [pin_center $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set axis [expr {$width >= $height ? 0 : 1}]
   set ordered [lsort -real -index 0 [lmap iterm $iterms {list [lindex [pin_center $iterm] $axis] $iterm}]]
   set cut 1
   set widest -1.0
