@@ -43,7 +43,10 @@ test. Coverage runs in every whole sign-off run of both levels (the `coverage` c
 
 Figures of run 038 come from a clean checkout built with `make signoff` at be17e4a (flow of 42bc606;
 be17e4a adds only the top's row in `runs/signoff.csv`): both levels to GDS, the sign-off command on
-each, flat timing and the project's own checks from the same build.
+each, flat timing and the project's own checks from the same build. The two commits after it
+(bdfb3bd, 66118d0) change comments and share one helper in the ECO's clock split, with the split's
+results checked equal on run 038's database; they change the ECO stage's input hash, so the next
+`make` reruns the ECO and final stages of the top.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
