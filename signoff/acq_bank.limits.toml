@@ -22,3 +22,10 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# Outline: the 1:2 rectangle that 50% utilization gives for the frozen
+# design, 345.46 x 690.92 um (238,685 um2), with room for whole rows and
+# sites
+[[goal]]
+figure = "die_area_um2"
+max = 240000

@@ -102,3 +102,11 @@ max = 256
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# Outline: the L that 45% utilization gives for the frozen design. Its
+# bounding box is 3,179.06 x 2,390.88 um (7,600,751 um2); the bound leaves
+# room for whole rows and sites, and for the small growth that brings the
+# final utilization back to 45%.
+[[goal]]
+figure = "die_area_um2"
+max = 7650000
