@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci model-test taps taps-check signoff-quick signoff-early floorplan-check floorplan-check-bad signoff own-checks release clean
+.PHONY: all ci path-excerpt-bad model-test taps taps-check signoff-quick signoff-early floorplan-check floorplan-check-bad signoff own-checks release clean
 
 all: place-acq_top
 
@@ -47,7 +47,14 @@ floorplan-check-bad: place-acq_top
 	  echo "$$edit: $$item fails"; \
 	done
 
-ci: model-test taps-check signoff-quick place-acq_bank signoff-early floorplan-check floorplan-check-bad
+# The worst-path excerpt must stop on a report it can't read
+path-excerpt-bad:
+	@if $(PYTHON) scripts/path_excerpt.py flat tests/cases/path_excerpt_bad/flat_timing > /dev/null 2>&1; then \
+	  echo "path excerpt passed a bad input"; exit 1; \
+	fi
+	@echo "path excerpt fails on its bad input"
+
+ci: model-test taps-check path-excerpt-bad signoff-quick place-acq_bank signoff-early floorplan-check floorplan-check-bad
 
 # Whole sign-off from a clean checkout: both levels to GDS, the command on each, then our own checks
 signoff: final-acq_bank views-acq_bank final-acq_top

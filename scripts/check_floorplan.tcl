@@ -1,4 +1,4 @@
-# Floorplan and scan targets of the placed top and bank, as make floorplan-check runs them
+# Floorplan and scan targets of the top and bank, as make floorplan-check runs them
 
 # Each level is checked in an OpenROAD session of its own
 if {![info exists ::env(FLOORPLAN_LEVEL)]} {
@@ -15,8 +15,11 @@ if {![info exists ::env(FLOORPLAN_LEVEL)]} {
 set level $::env(FLOORPLAN_LEVEL)
 
 # Databases, and an edit of the top's copy in memory for the bad inputs
-set top_db [expr {[info exists ::env(FLOORPLAN_TOP_DB)] ? $::env(FLOORPLAN_TOP_DB) : "build/acq_top/3_place.odb"}]
-set bank_db [expr {[info exists ::env(FLOORPLAN_BANK_DB)] ? $::env(FLOORPLAN_BANK_DB) : "build/acq_bank/3_place.odb"}]
+# FLOORPLAN_STAGE=6_final judges the final layouts instead of the placed ones.
+set build [expr {[info exists ::env(FLOORPLAN_BUILD)] ? $::env(FLOORPLAN_BUILD) : "build"}]
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "3_place"}]
+set top_db [expr {[info exists ::env(FLOORPLAN_TOP_DB)] ? $::env(FLOORPLAN_TOP_DB) : "$build/acq_top/$stage.odb"}]
+set bank_db [expr {[info exists ::env(FLOORPLAN_BANK_DB)] ? $::env(FLOORPLAN_BANK_DB) : "$build/acq_bank/$stage.odb"}]
 
 # Planned figures
 set sram_edge_clearance 40.0
@@ -227,32 +230,87 @@ proc die_points {} {
 }
 
 # Utilization
-# Cells, taps and macros over the core's own outline (the L at the top). The
-# outline is sized for the planned share with the taps included, and the
-# limit is that share plus what the taps take, which leaves the taps' share
-# as the allowance for buffers that placement adds.
+# Cells, diodes, taps and macros over the core's own outline (the L at the
+# top), held to the target itself. The outline's derivation has already taken
+# the taps' share out of the target, so they get no allowance here. Fill and
+# decap cells only fill the rows that are left, and are not counted.
+#
+# The same target holds at every stage. An unrouted database has not yet
+# grown by the clock tree, repair, diodes and the post-route ECO (run 038's
+# top went from 44.27% placed to 45.01% final), so a pass there only shows
+# that placement left room. The final database decides the target.
 proc check_utilization {level target} {
+  set block [ord::get_db_block]
   set cell_area 0.0
   set tap_area 0.0
   set macro_area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       set tap_area [expr {$tap_area + $area}]
-    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
+
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+
   set core_area [polygon_area [core_points]]
   set used [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-  set limit [expr {100.0 * ($target + $tap_area / $core_area)}]
-  judge $level utilization [expr {$used <= $limit}] \
-    [format "%.2f%% of a %.0f um2 core, limit %.2f%% (%.0f%% plus %.2f%% of taps)" \
-      $used $core_area $limit [expr {100.0 * $target}] [expr {100.0 * $tap_area / $core_area}]]
-  detail [format "cells %.0f um2, taps %.0f um2, macros %.0f um2" $cell_area $tap_area $macro_area]
+  set target_percent [expr {100.0 * $target}]
+  judge $level utilization [expr {$used <= $target_percent}] \
+    [format "%.3f%% of a %.0f um2 core, target %.0f%%, %s database" \
+      $used $core_area $target_percent [expr {$routed ? "routed" : "unrouted"}]]
+  detail [format "cells and diodes %.0f um2, taps %.0f um2, macros %.0f um2" $cell_area $tap_area $macro_area]
+  if {!$routed} {
+    detail "the layout still grows after this stage, and only the final database decides the target"
+  }
+}
+
+# Cells spread over the whole core
+# Cell area (taps, fill and decap left out) in each quarter of the core
+# along its long side, against the core's mean. A quarter below 70% of the
+# mean shows cells packed toward one end of the outline.
+set spread_min 0.70
+proc check_spread {level} {
+  global spread_min
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set tall [expr {[$core dy] >= [$core dx]}]
+  set low [expr {$tall ? [$core yMin] : [$core xMin]}]
+  set span [expr {double($tall ? [$core dy] : [$core dx]) / 4}]
+  set areas {0.0 0.0 0.0 0.0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || ![$inst isPlaced]} {
+      continue
+    }
+    if {[string match "*decap*" [$master getName]] || [string match "*fill*" [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {$tall ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]
+    set quarter [expr {min(3, max(0, int(($middle - $low) / $span)))}]
+    lset areas $quarter [expr {[lindex $areas $quarter] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set quarter_area [expr {[microns [$core dx]] * [microns [$core dy]] / 4}]
+  set densities [lmap area $areas {expr {$area / $quarter_area}}]
+  set mean [expr {([tcl::mathop::+ {*}$densities]) / 4}]
+  set emptiest [tcl::mathfunc::min {*}$densities]
+  set fullest [tcl::mathfunc::max {*}$densities]
+  judge $level spread [expr {$emptiest >= $spread_min * $mean}] \
+    [format "quarters from the [expr {$tall ? "south" : "west"}] %s, emptiest %.1f%% and fullest %.1f%%, mean %.1f%%, limit %.0f%% of the mean" \
+      [join [lmap density $densities {format %.1f%% [expr {100 * $density}]}] " "] \
+      [expr {100 * $emptiest}] [expr {100 * $fullest}] [expr {100 * $mean}] [expr {100 * $spread_min}]]
 }
 
 # Clearance to the core edge
@@ -773,6 +831,7 @@ proc check_bank {} {
   read_db $bank_db
   puts "acq_bank: $bank_db"
   check_utilization acq_bank [dict get $settings utilization]
+  check_spread acq_bank
   check_pin_sides acq_bank {north *}
   check_layers acq_bank $settings
   check_scan acq_bank $settings
