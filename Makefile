@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci path-excerpt-bad model-test taps taps-check signoff-quick signoff-early floorplan-check floorplan-check-bad signoff own-checks release clean
+.PHONY: all ci formal path-excerpt-bad model-test taps taps-check signoff-quick signoff-early floorplan-check floorplan-check-bad signoff own-checks release clean
 
 all: place-acq_top
 
@@ -54,7 +54,14 @@ path-excerpt-bad:
 	fi
 	@echo "path excerpt fails on its bad input"
 
-ci: model-test taps-check path-excerpt-bad signoff-quick place-acq_bank signoff-early floorplan-check floorplan-check-bad
+# Equivalence proofs of surviving mutants (doc/mutants.rst)
+formal:
+	for proof in tb/formal/*.sby; do \
+	  sby -f -d build/formal/$$(basename $$proof .sby) $$proof > /dev/null || exit 1; \
+	  echo "$$proof: $$(cat build/formal/$$(basename $$proof .sby)/status)"; \
+	done
+
+ci: model-test taps-check path-excerpt-bad formal signoff-quick place-acq_bank signoff-early floorplan-check floorplan-check-bad
 
 # Whole sign-off from a clean checkout: both levels to GDS, the command on each, then our own checks
 signoff: final-acq_bank views-acq_bank final-acq_top

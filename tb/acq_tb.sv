@@ -128,6 +128,9 @@ module acq_tb;
   int forced_expectation [NUM_CARRIERS];
   bit slow_tail [NUM_CARRIERS];
   int source_budget [NUM_CARRIERS];
+  longint aim_cycle [NUM_CARRIERS];
+  bit aim_hold [NUM_CARRIERS];
+  longint landing_latency;
   localparam int SLOW_TAIL_SYMBOLS = 16;
   localparam int SLOW_TAIL_SPACING = 32;
 
@@ -227,9 +230,11 @@ module acq_tb;
       if (vit_valid[c] === 1'b1 && $isunknown(pair_bits)) fail($sformatf("carrier %0d: pair unknown while valid", c));
     end
 
+    // a core reset clears the replay, its output pair included
     if (core_reset_acted && core_in_reset()) begin
-      if (locked || valid || hypothesis != 0) begin
-        fail($sformatf("carrier %0d: locked %0d, valid %0d, hypothesis %0d in core reset", c, locked, valid, hypothesis));
+      if (locked || valid || hypothesis != 0 || pair_bits != 0) begin
+        fail($sformatf("carrier %0d: locked %0d, valid %0d, hypothesis %0d, pair %h in core reset", c, locked, valid,
+                       hypothesis, pair_bits));
       end
     end else if (core_reset_acted) begin
       monitor_lock(c, locked, hypothesis);
@@ -315,6 +320,7 @@ module acq_tb;
   function automatic void drive_symbol(int c);
     carrier_model m = model[c];
     bit send;
+    bit landing = 0;
     logic [7:0] symbol;
 
     // after a loss of lock the bench stops the carrier until the restart is done
@@ -323,7 +329,17 @@ module acq_tb;
       m.restart_pending = 1;
     end
 
-    send = source_on[c] && !m.pause_request && source_budget[c] != 0 && source_fires(c);
+    // an aimed restart makes the symbol taken in aim_cycle the first of window 0, or the next one if no
+    // symbol is taken then; a held carrier sends nothing before it
+    if (aim_cycle[c] >= 0 && core_cycle + 1 >= aim_cycle[c]) begin
+      landing = aim_hold[c];
+      aim_cycle[c] = -1;
+      aim_hold[c] = 0;
+      m.state = CARRIER_IDLE;
+      m.restart_pending = 1;
+    end
+
+    send = source_on[c] && !aim_hold[c] && !m.pause_request && source_budget[c] != 0 && (landing || source_fires(c));
     if (send && source_budget[c] > 0) source_budget[c]--;
     if (!send) begin
       logic [7:0] noise = bench_random.next();
@@ -616,36 +632,49 @@ module acq_tb;
     end
   endtask
 
-  // A stuck-at-1 bit that the SRAM models plant from +sram_fault=NAME:ADDRESS:BIT in every macro whose
-  // instance path holds NAME
-  task automatic read_fault();
+  // Stuck-at-1 bits that the SRAM models plant in every macro whose instance path holds NAME: from
+  // +sram_fault=NAME:ADDRESS:BIT on both ports, and from +sram_read_fault=NAME:ADDRESS:BIT on port 1
+  task automatic read_setting(input string plusarg, input string label, output bit [NUM_MACROS-1:0] macros,
+                              output int address, output int bit_index);
     string fault;
     string name;
     int separator [2];
     int found = 0;
-    fault_macros = '0;
-    fault_address = 0;
-    fault_bit = 0;
-    if (!$value$plusargs("sram_fault=%s", fault)) return;
+    macros = '0;
+    address = 0;
+    bit_index = 0;
+    if (!$value$plusargs(plusarg, fault)) return;
     for (int k = 0; k < fault.len(); k++) begin
       if (fault[k] == ":" && found < 2) separator[found++] = k;
     end
     if (found != 2 || separator[0] == 0) begin
-      fail($sformatf("cannot read +sram_fault=%s", fault));
+      fail($sformatf("cannot read +%s=%s", label, fault));
       return;
     end
     name = fault.substr(0, separator[0] - 1);
-    fault_address = fault.substr(separator[0] + 1, separator[1] - 1).atoi();
-    fault_bit = fault.substr(separator[1] + 1, fault.len() - 1).atoi();
+    address = fault.substr(separator[0] + 1, separator[1] - 1).atoi();
+    bit_index = fault.substr(separator[1] + 1, fault.len() - 1).atoi();
     for (int m = 0; m < NUM_MACROS; m++) begin
       string path = m < NUM_CARRIERS ? $sformatf("acq_tb.dut.u_replay%0d.u_collar.g_sram.u_sram.u_macro", m)
                                      : $sformatf("acq_tb.dut.u_score%0d.u_collar.g_sram.u_sram.u_macro", m - NUM_CARRIERS);
       for (int k = 0; k + name.len() <= path.len(); k++) begin
-        if (path.substr(k, k + name.len() - 1) == name) fault_macros[m] = 1'b1;
+        if (path.substr(k, k + name.len() - 1) == name) macros[m] = 1'b1;
       end
     end
-    if (fault_macros == '0) fail($sformatf("+sram_fault=%s names no macro", fault));
-    note($sformatf("fault planted in macros %b, address %0d, bit %0d", fault_macros, fault_address, fault_bit));
+    if (macros == '0) fail($sformatf("+%s=%s names no macro", label, fault));
+    note($sformatf("%s planted in macros %b, address %0d, bit %0d", label, macros, address, bit_index));
+  endtask
+
+  task automatic read_fault();
+    read_setting("sram_fault=%s", "sram_fault", fault_macros, fault_address, fault_bit);
+    read_setting("sram_read_fault=%s", "sram_read_fault", read_fault_macros, read_fault_address, read_fault_bit);
+
+    // a read fault in a score word in use would change decisions, which the model does not follow
+    for (int m = NUM_CARRIERS; m < NUM_MACROS; m++) begin
+      if (read_faulty(m) && read_fault_address % 128 < NUM_HYPOTHESES && read_fault_bit < 20) begin
+        fail($sformatf("+sram_read_fault hits score word %0d, which is in use", read_fault_address));
+      end
+    end
   endtask
 
   initial begin
@@ -674,6 +703,7 @@ module acq_tb;
     frame_node = '0;
     frame_value = '0;
     ring_bytes_checked = 0;
+    landing_latency = -1;
     foreach (ring_history[k]) begin
       ring_history[k] = '0;
       ring_history_tag[k] = 0;
@@ -714,6 +744,8 @@ module acq_tb;
       forced_expectation[c] = -1;
       slow_tail[c] = 0;
       source_budget[c] = -1;
+      aim_cycle[c] = -1;
+      aim_hold[c] = 0;
       previous_valid[c] = 0;
       previous_ready[c] = 0;
       previous_pair[c] = '0;
@@ -788,6 +820,24 @@ module acq_tb;
     while (ring_cycle < 3) @(posedge clk_ring);
     @(posedge clk_core);
     #3.0;
+    core_reset_begin();
+    rst_ring_n = 1'b0;
+    while (ring_reset_edges < 3) @(posedge clk_ring);
+    wait_cycles(2);
+    #3.0;
+    rst_core_n = 1'b1;
+    @(posedge clk_ring);
+    #5.0;
+    rst_ring_n = 1'b1;
+    while (ring_edges_since_release < 6) @(posedge clk_ring);
+    wait_cycles(2);
+  endtask
+
+  // Both resets fall before the first clock edge, so no edge acts on the starting state before the reset
+  // does. A flop that the reset misses then keeps its starting value, which the reset values read later
+  // can show.
+  task automatic power_up_at_start();
+    #1.0;
     core_reset_begin();
     rst_ring_n = 1'b0;
     while (ring_reset_edges < 3) @(posedge clk_ring);
@@ -1264,14 +1314,115 @@ module acq_tb;
     for (int c = 1; c < 3; c++) begin
       if (model[c].pairs_checked < 2000) model[c].error("fewer than 2000 pairs checked");
     end
+    full_counts();
   endtask
+
+  // Each carrier locks to a hypothesis of its own rate, and then a repeated pattern of hard decisions that
+  // fails every check of that hypothesis drives its window count to the most a window holds (512, 341,
+  // 256, 171 or 128 checks at rates 1/2 to 7/8), through the counters' upper bits. LOSS_THRESHOLD one
+  // below the smallest of those counts, scaled, must then lose every lock in the first window made of the
+  // pattern alone.
+  task automatic full_counts();
+    int hypotheses [NUM_CARRIERS] = '{47, 3, 87, 37};
+    logic [1:0] pattern [NUM_CARRIERS][PHASE_CYCLE];
+    int scaled [NUM_CARRIERS];
+    int threshold = 4095;
+    int loaded = 0;
+    longint limit;
+    ring_write(REG_RATE_MASK + 3, 0);
+    restart_carriers(4'hF);
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      int h = hypotheses[c];
+      int phase = h / NUM_OFFSETS;
+      tx[c].configure(rate_of_hypothesis(h), phase % 2, phase >= 2, alignment_of_hypothesis(h), 0);
+      forced_expectation[c] = -1;
+      set_source(c, 1, 1);
+      set_locked_source(c, 1, 2);
+    end
+    resume_sources(4'hF);
+    wait_locked(4'hF, 3 * WINDOW_SYMBOLS + 400);
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      if (model[c].locked_hypothesis != hypotheses[c]) model[c].error($sformatf("not locked to %0d", hypotheses[c]));
+      if (!violating_pattern(hypotheses[c], pattern[c])) model[c].error($sformatf("no pattern fails every check of %0d", hypotheses[c]));
+    end
+
+    // the pattern from the first symbol of a window on, two windows and a little more
+    limit = core_cycle + 4 * WINDOW_SYMBOLS;
+    while (loaded != 4'hF && core_cycle < limit) begin
+      @(posedge clk_core);
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        logic [7:0] symbols [$];
+        int first = model[c].bank.m;
+        if (loaded[c] || model[c].bank.window_symbols != 0) continue;
+        for (int k = 0; k < 2 * WINDOW_SYMBOLS + 2 * PHASE_CYCLE; k++) begin
+          logic [1:0] hard = pattern[c][(first + k) % PHASE_CYCLE];
+          symbols.push_back(pack_symbol(tx[c].sent_value(hard[0]), tx[c].sent_value(hard[1])));
+        end
+        tx[c].load(symbols);
+        scaled[c] = SCALE2[rate_of_hypothesis(hypotheses[c])] * checks_in_window(hypotheses[c], (first + WINDOW_SYMBOLS) % PHASE_CYCLE);
+        if (scaled[c] < threshold) threshold = scaled[c];
+        loaded[c] = 1;
+      end
+    end
+    if (loaded != 4'hF) fail("no window start found for the violating patterns");
+    ring_write(REG_LOSS_WINDOWS, 1);
+    ring_write(REG_LOSS_THRESHOLD, threshold - 1);
+    note($sformatf("violating patterns give scaled counts %0d, %0d, %0d and %0d; LOSS_THRESHOLD %0d", scaled[0],
+                   scaled[1], scaled[2], scaled[3], threshold - 1));
+
+    // every lock falls after the second pattern window
+    limit = core_cycle + 6 * WINDOW_SYMBOLS;
+    while (core_cycle < limit) begin
+      bit any_locked = 0;
+      @(posedge clk_core);
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        if (model[c].checking && (model[c].state == CARRIER_LOCKED || model[c].state == CARRIER_FALL_DUE)) any_locked = 1;
+      end
+      if (!any_locked) break;
+    end
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      if (lock_locked[c]) model[c].error("lock kept through a window that fails every check");
+    end
+    restart_carriers(4'hF);
+    ring_write(REG_LOSS_THRESHOLD, DEFAULT_LOSS_THRESHOLD);
+    ring_write(REG_LOSS_WINDOWS, DEFAULT_LOSS_WINDOWS);
+  endtask
+
+  // Hard decisions (Q, I) at each period counter value, repeating with the hypothesis's period, that fail
+  // every check of the hypothesis once the history holds only the pattern
+  function automatic bit violating_pattern(int hypothesis, output logic [1:0] pattern [PHASE_CYCLE]);
+    int rate = rate_of_hypothesis(hypothesis);
+    int length = period_bits[rate] % 2 == 1 ? period_bits[rate] : period_bits[rate] / 2;
+    for (int value = 0; value < (1 << (2 * length)); value++) begin
+      reference_bank probe = new();
+      int counted;
+      for (int m = 0; m < PHASE_CYCLE; m++) pattern[m] = 2'(value >> (2 * (m % length)));
+      for (int k = 0; k < 4 * PHASE_CYCLE; k++) begin
+        if (k == 2 * PHASE_CYCLE) counted = probe.counts[hypothesis];
+        void'(probe.push(pattern[k % PHASE_CYCLE][0], pattern[k % PHASE_CYCLE][1]));
+      end
+      if (probe.counts[hypothesis] - counted == checks_in_window(hypothesis, 0, 2 * PHASE_CYCLE)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Checks of a hypothesis among this many symbols from period counter value first
+  function automatic int checks_in_window(int hypothesis, int first, int symbols = WINDOW_SYMBOLS);
+    int offset = hypothesis % NUM_OFFSETS;
+    int checks = 0;
+    for (int k = 0; k < symbols; k++) begin
+      int m = (first + k) % PHASE_CYCLE;
+      if (end_mask[offset][0][m] || end_mask[offset][1][m]) checks++;
+    end
+    return checks;
+  endfunction
 
   // Power-up, and losses of lock followed by a new hypothesis after three windows
   task automatic test_restart();
     int rates [NUM_CARRIERS] = '{0, 1, 2, 4};
     int rotations [NUM_CARRIERS] = '{0, 1, 0, 2};
     int first [NUM_CARRIERS];
-    watchdog_cycles = 75_000;
+    watchdog_cycles = 150_000;
     for (int c = 0; c < NUM_CARRIERS; c++) begin
       configure_carrier(c, rates[c], rotations[c], c == 2);
       set_source(c, 1, 1);
@@ -1315,6 +1466,9 @@ module acq_tb;
     check_all_status();
 
     restart_while_flowing();
+    restart_on_window_end();
+    restart_on_first_check();
+    restart_before_decision();
     restart_into_drains();
 
     // Noisy rate 1/2 carriers, about 11 violations a window, against LOSS_THRESHOLD 23: a window of 12
@@ -1353,10 +1507,244 @@ module acq_tb;
     wait_locked(4'hF, 3 * WINDOW_SYMBOLS * 4 / 3 + 400);
     for (int k = 0; k < 2; k++) begin
       wait_cycles(300 + bench_random.below(700));
-      for (int c = 0; c < NUM_CARRIERS; c++) locks[c] = model[c].locks;
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        locks[c] = model[c].locks;
+        model[c].landed_cycle = -1;
+      end
       restart_in_traffic(4'hF, request_cycle);
       wait_next_lock(4'hF, locks, 1500, 3 * WINDOW_SYMBOLS * 4 / 3 + 2500);
+
+      // carriers 0 and 2 send a symbol every cycle, so their restart symbols give the landing latency
+      for (int c = 0; c < NUM_CARRIERS; c += 2) begin
+        longint latency = model[c].landed_cycle - request_cycle;
+        if (model[c].landed_cycle < 0) begin
+          model[c].error("no restart symbol found after a restart in traffic");
+        end else if (landing_latency >= 0 && latency != landing_latency) begin
+          model[c].error($sformatf("restart landed %0d cycles after its request, another %0d", latency, landing_latency));
+        end else begin
+          landing_latency = latency;
+        end
+      end
     end
+    note($sformatf("a restart lands on the symbol taken %0d cycles after its request rises", landing_latency));
+  endtask
+
+  // Restart command whose landing cycle the bench knows, from the landing latency of the restarts in
+  // traffic. Every carrier in carriers starts window 0 at the symbol taken in the landing cycle, or at
+  // the next one if none is taken then. Held carriers send their next symbol exactly then.
+  task automatic aimed_restart(int carriers, output longint landing);
+    int tag;
+    int status;
+    logic [31:0] value;
+    landing = -1;
+    if (landing_latency < 2) begin
+      fail($sformatf("aimed restart without a usable landing latency (%0d)", landing_latency));
+      return;
+    end
+    ring_frame(1, NODE_ADDRESS, REG_COMMAND, carriers, 0, 20, tag);
+    wait_frame_byte(tag, 7);
+    landing = core_cycle + landing_latency;
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      if (carriers[c]) aim_cycle[c] = landing;
+    end
+    ring_wait(tag, status, value);
+    if (status != STATUS_DONE) fail($sformatf("aimed restart command: status %0d", status));
+  endtask
+
+  // Core cycle whose rising edge is the last one at or before time t
+  function automatic longint core_cycle_at(realtime t);
+    return longint'($floor((t - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
+  // The cycle in which a command frame queued now, with the ring idle, raises its request
+  function automatic longint request_if_queued_now();
+    realtime first_edge = ring_phase_ns + 20.0;
+    realtime next_edge = first_edge;
+    if ($realtime >= first_edge) next_edge = first_edge + 40.0 * ($floor(($realtime - first_edge) / 40.0) + 1.0);
+    return core_cycle_at(next_edge + 8 * 40.0 + 0.5);
+  endfunction
+
+  // A restart that lands on a window's last symbol wins, and that window's snapshot is not taken. Every
+  // carrier holds back the last symbol of its window 1 and sends it in the landing cycle. A snapshot
+  // taken there would be drained as a valid window, so the status would show one and the lock would come
+  // a window early.
+  task automatic restart_on_window_end();
+    int rates [NUM_CARRIERS] = '{4, 3, 1, 0};
+    int held = 0;
+    longint landing;
+    longint limit;
+    restart_carriers(4'hF);
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      configure_carrier(c, rates[c], 3 - c, c >= 2);
+      if (c % 2 == 0) set_source(c, 1, 1);
+      else set_source(c, 2, 3, 1);
+      set_locked_source(c, 1, 2);
+    end
+    resume_sources(4'hF);
+    limit = core_cycle + 4 * WINDOW_SYMBOLS;
+    while (held != 4'hF && core_cycle < limit) begin
+      @(posedge clk_core);
+      for (int c = 0; c < NUM_CARRIERS; c++) begin
+        if (!held[c] && model[c].windows_done == 1 && model[c].bank.window_symbols == WINDOW_SYMBOLS - 1) begin
+          aim_hold[c] = 1;
+          held[c] = 1;
+        end
+      end
+    end
+    if (held != 4'hF) fail("not every carrier reached the last symbol of window 1");
+    aimed_restart(4'hF, landing);
+    note($sformatf("restart aimed at the last symbol of window 1 on every carrier, landing in cycle %0d", landing));
+    while (core_cycle < landing + 200) @(posedge clk_core);
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      logic [31:0] value;
+      if (model[c].take_cycle[model[c].segment_start] != landing) model[c].error("window 0 did not start in the landing cycle");
+      ring_read(REG_CARRIER_STATUS + c, value);
+      if (value[0] || value[17:16] != 0) begin
+        model[c].error($sformatf("CARRIER_STATUS %h after a restart on a window's last symbol", value));
+      end
+    end
+    wait_locked(4'hF, 3 * WINDOW_SYMBOLS * 3 / 2 + 400);
+  endtask
+
+  // The history is cleared at a restart, so a check that reaches back before the restart reads zeros.
+  // Each carrier, once per rate, holds back a symbol on which a restart gives the carrier's hypothesis and
+  // whose own first check then counts a violation, where the same check over the real history would not.
+  // The restart is aimed at that symbol, and LOCK_THRESHOLD one below the hypothesis's score refuses the
+  // decision of window 2. Carriers 0 and 1 use the straight formers, 2 and 3 the swapped ones, and carriers
+  // 1 and 3 checks that end on Q. The score register serves every carrier, so one carrier decides at a time.
+  task automatic restart_on_first_check();
+    decision_owner = -1;
+    sweeps_running = NUM_CARRIERS;
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      fork
+        automatic int carrier = c;
+        begin
+          first_check_lane(carrier);
+          sweeps_running--;
+        end
+      join_none
+    end
+    while (sweeps_running > 0) @(posedge clk_core);
+    ring_write(REG_LOCK_THRESHOLD, DEFAULT_LOCK_THRESHOLD);
+  endtask
+
+  task automatic first_check_lane(int c);
+    for (int rate = 0; rate < NUM_RATES; rate++) begin
+      int n = period_bits[rate];
+      int alignment = ((c % 2 - (CHECK_LENGTH[rate] - 1)) % n + n) % n;
+      int phase = (c >= 2 ? 1 : 0) + (rate % 2 == 1 && rate != RATE_5_6 ? 2 : 0);
+      int hypothesis = phase * NUM_OFFSETS + FIRST_OFFSET[rate] + alignment;
+      int refused;
+      longint landing;
+      longint limit;
+      decision_t decision;
+
+      tx[c].configure(rate, phase % 2 + 2 * bench_random.below(2), phase >= 2, alignment, 0);
+      restart_carriers(1 << c);
+      set_source(c, 1, 1);
+      set_locked_source(c, LOCKED_NUMERATOR[rate], LOCKED_DENOMINATOR[rate]);
+      resume_sources(1 << c);
+      while (model[c].stream.size() < model[c].segment_start + 64) @(posedge clk_core);
+
+      // hold back the first symbol that fits
+      limit = core_cycle + 200;
+      while (!aim_hold[c] && core_cycle < limit) begin
+        @(posedge clk_core);
+        if (tx[c].expected_hypothesis(tx[c].symbols_sent) == hypothesis && first_check_fails(tx[c].peek(), hypothesis)) begin
+          aim_hold[c] = 1;
+        end
+      end
+      if (!aim_hold[c]) begin
+        model[c].error($sformatf("no symbol found whose first check fails for hypothesis %0d", hypothesis));
+        return;
+      end
+      aimed_restart(1 << c, landing);
+      while (core_cycle <= landing) @(posedge clk_core);
+      if (model[c].take_cycle[model[c].segment_start] != landing) model[c].error("window 0 did not start in the landing cycle");
+      source_budget[c] = 3 * WINDOW_SYMBOLS - 1 - int'(model[c].stream.size() - model[c].segment_start);
+
+      // window 2 refused by a threshold one below the hypothesis's score, window 3 locks
+      limit = core_cycle + 3 * WINDOW_SYMBOLS + 400;
+      while (!(model[c].windows_done == 2 && model[c].bank.window_symbols == WINDOW_SYMBOLS - 1) && core_cycle < limit) begin
+        @(posedge clk_core);
+      end
+      while (decision_owner >= 0) @(posedge clk_core);
+      decision_owner = c;
+      decision = predict_decision(c);
+      if (decision.best != hypothesis) model[c].error($sformatf("reference best %0d, expected %0d", decision.best, hypothesis));
+      note($sformatf("carrier %0d: hypothesis %0d restarted on a symbol, window 2 score %0d", c, hypothesis, decision.best_score));
+      ring_write(REG_LOCK_THRESHOLD, decision.best_score - 1);
+      refused = model[c].decisions_refused;
+      source_budget[c] = -1;
+      while (model[c].windows_done < 3 && core_cycle < limit) @(posedge clk_core);
+      wait_cycles(LOCK_DEADLINE);
+      decision_owner = -1;
+      if (model[c].decisions_refused != refused + 1) model[c].error("window 2 decision not refused by the model");
+      limit = core_cycle + WINDOW_SYMBOLS + 400;
+      while (model[c].state != CARRIER_LOCKED && model[c].checking && core_cycle < limit) @(posedge clk_core);
+      if (model[c].state != CARRIER_LOCKED || model[c].last_lock_window != 3) begin
+        model[c].error($sformatf("no lock to %0d at window 3", hypothesis));
+      end
+    end
+  endtask
+
+  // Whether the first check of a hypothesis after a restart on this symbol counts a violation
+  function automatic bit first_check_fails(logic [7:0] symbol, int hypothesis);
+    reference_bank probe = new();
+    void'(probe.push(symbol[3], symbol[7]));
+    return probe.counts[hypothesis] == 1;
+  endfunction
+
+  // Decisions that arrive within 16 cycles of a restart belong to the previous search. Each carrier
+  // decides alone, its windows 256 cycles from its engine partner's, once to measure its lock latency
+  // and then again with a restart aimed a few cycles before that lock would rise, after the score of its
+  // last count has left the engine. No lock may follow until window 2 of the new search.
+  localparam int DECISION_AIM_FIRST = 5;
+  localparam int DECISION_AIM_LAST = 2;
+
+  task automatic restart_before_decision();
+    int rates [NUM_CARRIERS] = '{0, 4, 2, 3};
+    int latency [NUM_CARRIERS];
+    restart_carriers(4'hF);
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      configure_carrier(c, rates[c], c, c % 2);
+      set_source(c, 1, 1);
+      set_locked_source(c, 1, 2);
+    end
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      resume_sources(1 << c);
+      wait_cycles(WINDOW_SYMBOLS / 2 - 1);
+    end
+    wait_locked(4'hF, 3 * WINDOW_SYMBOLS + 400);
+    foreach (latency[c]) latency[c] = model[c].lock_latency_last;
+
+    restart_carriers(4'hF);
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      resume_sources(1 << c);
+      wait_cycles(WINDOW_SYMBOLS / 2 - 1);
+    end
+    for (int c = 0; c < NUM_CARRIERS; c++) begin
+      longint limit = core_cycle + 3 * WINDOW_SYMBOLS + 400;
+      longint rise;
+      longint landing;
+      longint request;
+      while (model[c].state != CARRIER_LOCK_DUE && core_cycle < limit) @(posedge clk_core);
+      if (model[c].state != CARRIER_LOCK_DUE) begin
+        model[c].error("no lock decision due");
+        continue;
+      end
+      rise = model[c].window_end_cycle + latency[c];
+      while (request_if_queued_now() + landing_latency < rise - DECISION_AIM_FIRST) @(posedge clk_core);
+      request = request_if_queued_now();
+      if (request + landing_latency > rise - DECISION_AIM_LAST || ring_queue.size() != 0) begin
+        model[c].error("cannot aim a restart just before the lock decision");
+        continue;
+      end
+      aimed_restart(1 << c, landing);
+      note($sformatf("carrier %0d: restart landed %0d cycles before the lock would rise", c, rise - landing));
+      if (landing != request + landing_latency) model[c].error("aimed restart off its request cycle");
+    end
+    wait_locked(4'hF, 3 * WINDOW_SYMBOLS + 400);
   endtask
 
   // Restart commands aimed into drains. Every carrier sends one symbol a cycle, so their windows end
@@ -1516,7 +1904,9 @@ module acq_tb;
     finished = core_cycle;
     finished_seen = value[1];
     if (!value[1]) fail("BIST not done");
-    if (value[2:0] != (fault_macros != '0 ? 3'b110 : 3'b010)) fail($sformatf("BIST_STATUS %h at the end", value));
+    if (value[2:0] != (fault_macros != '0 || read_fault_macros != '0 ? 3'b110 : 3'b010)) begin
+      fail($sformatf("BIST_STATUS %h at the end", value));
+    end
 
     wait_cycles(64);
     held_for_bist = 0;
@@ -1533,7 +1923,9 @@ module acq_tb;
     end
     for (int m = 0; m < 6; m++) begin
       logic [31:0] expected = '0;
+      // the port 0 pass runs first, so a fault seen on both ports is the one reported
       if (macro_faulty(m)) expected = 32'h8000_0000 | fault_address;
+      else if (read_faulty(m)) expected = 32'h8001_0000 | read_fault_address;
       expect_register(REG_BIST_RESULT + m, expected);
       ring_read(REG_COLLAR_OBSERVE + m, value);
     end
@@ -1558,7 +1950,7 @@ module acq_tb;
     int unknown_registers [8] = '{'h08, 'h0F, 'h18, 'h1F, 'h26, 'h2E, 'h30, 'hFF};
     bit value_checked [$];
     watchdog_cycles = 20_000;
-    power_up();
+    power_up_at_start();
 
     // reset values
     expect_register(REG_ID, ID_VALUE);

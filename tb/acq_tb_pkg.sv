@@ -71,6 +71,15 @@ package acq_tb_pkg;
     return fault_macros[macro] && fault_address < macro_words(macro);
   endfunction
 
+  // Planted read fault, seen on port 1 alone
+  bit [NUM_MACROS-1:0] read_fault_macros;
+  int read_fault_address;
+  int read_fault_bit;
+
+  function automatic bit read_faulty(int macro);
+    return read_fault_macros[macro] && read_fault_address < macro_words(macro);
+  endfunction
+
   // Score word of a carrier that the fault hits, or -1
   function automatic int faulty_score_hypothesis(int carrier);
     int hypothesis = fault_address % 128;
@@ -343,6 +352,16 @@ package acq_tb_pkg;
       return pack_symbol(i, q);
     endfunction
 
+    // The next symbol, kept for next_symbol
+    function logic [7:0] peek();
+      logic [7:0] symbol;
+      if (preset.size() > 0) return preset[0];
+      symbol = next_symbol();
+      symbols_sent--;
+      preset.push_front(symbol);
+      return symbol;
+    endfunction
+
     // Hypothesis of a stream that a restart joins after this many of its symbols
     function int expected_hypothesis(int symbols_before_restart);
       int n = period_bits[rate];
@@ -485,6 +504,7 @@ package acq_tb_pkg;
     longint resume_cycle;
     int locks;
     int lock_latency_worst;
+    int lock_latency_last;
     int last_lock_window;
     int decisions_refused;
 
@@ -509,6 +529,7 @@ package acq_tb_pkg;
 
     // restart on a symbol the bench does not know, somewhere in a landing window
     bit floating;
+    longint landed_cycle;
     longint lock_cycle;
     longint landing_first;
     longint landing_last;
@@ -541,6 +562,7 @@ package acq_tb_pkg;
       resume_cycle = 0;
       locks = 0;
       lock_latency_worst = 0;
+      lock_latency_last = 0;
       last_lock_window = -1;
       decisions_refused = 0;
       replay_phase = 0;
@@ -557,6 +579,7 @@ package acq_tb_pkg;
       hypothesis_change_cycle = 0;
       pairs_since_change = 0;
       floating = 0;
+      landed_cycle = -1;
       lock_cycle = 0;
       landing_first = 0;
       landing_last = -1;
@@ -725,6 +748,7 @@ package acq_tb_pkg;
       locks++;
       last_lock_window = lock_window;
       if (latency > lock_latency_worst) lock_latency_worst = latency;
+      lock_latency_last = latency;
       note($sformatf("carrier %0d locked to %0d at window %0d, %0d cycles after its last symbol",
                      carrier, hypothesis, lock_window, latency));
 
@@ -805,6 +829,9 @@ package acq_tb_pkg;
             logic [7:0] stored = stream[symbol];
             if (macro_faulty(carrier) && (symbol - segment_start) % BUFFER_SYMBOLS == fault_address * 4 + fault_bit / 8) begin
               stored[fault_bit % 8] = 1'b1;
+            end
+            if (read_faulty(carrier) && (symbol - segment_start) % BUFFER_SYMBOLS == read_fault_address * 4 + read_fault_bit / 8) begin
+              stored[read_fault_bit % 8] = 1'b1;
             end
             derotate(stored, phase, derotated_i, derotated_q);
             value[k] = (serial % 2 == 0) ? derotated_i : derotated_q;
@@ -1074,6 +1101,7 @@ package acq_tb_pkg;
     // The restart symbol is known: the segment's windows are counted again from it
     function void settle(int k);
       longint restart = candidate_restart[k];
+      landed_cycle = take_cycle[restart];
       segment_start = restart;
       segment_mask = landing_mask;
       lock_window = candidate_window[k];

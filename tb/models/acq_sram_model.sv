@@ -1,4 +1,4 @@
-// Behaviour of the kit's 1rw1r OpenRAM macros, with a plusarg fault, for both sizes
+// Behaviour of the kit's 1rw1r OpenRAM macros, with plusarg faults, for both sizes
 module acq_sram_model #(
   parameter int ADDR_WIDTH = 9
 ) (
@@ -33,10 +33,14 @@ module acq_sram_model #(
   bit                    fault_here;
   int                    fault_address;
   int                    fault_bit;
+  bit                    read_fault_here;
+  int                    read_fault_address;
+  int                    read_fault_bit;
 
-  // Planted fault: +sram_fault=NAME:ADDRESS:BIT reads that bit stuck at 1 in
-  // the instance whose path contains NAME.
-  initial begin
+  // Planted faults: +sram_fault=NAME:ADDRESS:BIT reads that bit stuck at 1 on
+  // both ports, and +sram_read_fault=NAME:ADDRESS:BIT on port 1 alone, in the
+  // instances whose path contains NAME.
+  function automatic void read_setting(string plusarg, output bit here, output int address, output int bit_index);
     string setting;
     string path;
     string name;
@@ -44,41 +48,47 @@ module acq_sram_model #(
     int    first_colon;
     int    second_colon;
 
-    fault_here = 0;
-    fault_address = -1;
-    fault_bit = 0;
+    here = 0;
+    address = -1;
+    bit_index = 0;
     first_colon = -1;
     second_colon = -1;
-    if ($value$plusargs("sram_fault=%s", setting)) begin
-      for (int index = 0; index < setting.len(); index++) begin
-        if (setting[index] == ":" && first_colon < 0) begin
-          first_colon = index;
-        end else if (setting[index] == ":" && second_colon < 0) begin
-          second_colon = index;
-        end
-      end
-      if (first_colon > 0 && second_colon > first_colon + 1) begin
-        name = setting.substr(0, first_colon - 1);
-        path = $sformatf("%m");
-        for (int index = 0; index + name.len() <= path.len(); index++) begin
-          if (path.substr(index, index + name.len() - 1) == name) begin
-            fault_here = 1;
-          end
-        end
-        field = setting.substr(first_colon + 1, second_colon - 1);
-        fault_address = field.atoi();
-        field = setting.substr(second_colon + 1, setting.len() - 1);
-        fault_bit = field.atoi();
+    if (!$value$plusargs(plusarg, setting)) return;
+    for (int index = 0; index < setting.len(); index++) begin
+      if (setting[index] == ":" && first_colon < 0) begin
+        first_colon = index;
+      end else if (setting[index] == ":" && second_colon < 0) begin
+        second_colon = index;
       end
     end
+    if (first_colon <= 0 || second_colon <= first_colon + 1) return;
+    name = setting.substr(0, first_colon - 1);
+    path = $sformatf("%m");
+    for (int index = 0; index + name.len() <= path.len(); index++) begin
+      if (path.substr(index, index + name.len() - 1) == name) begin
+        here = 1;
+      end
+    end
+    field = setting.substr(first_colon + 1, second_colon - 1);
+    address = field.atoi();
+    field = setting.substr(second_colon + 1, setting.len() - 1);
+    bit_index = field.atoi();
+  endfunction
+
+  initial begin
+    read_setting("sram_fault=%s", fault_here, fault_address, fault_bit);
+    read_setting("sram_read_fault=%s", read_fault_here, read_fault_address, read_fault_bit);
   end
 
-  function automatic logic [31:0] read_word(logic [ADDR_WIDTH-1:0] address);
+  function automatic logic [31:0] read_word(logic [ADDR_WIDTH-1:0] address, bit port1);
     logic [31:0] word;
 
     word = memory[address];
     if (fault_here && int'(address) == fault_address) begin
       word = word | (32'd1 << fault_bit);
+    end
+    if (port1 && read_fault_here && int'(address) == read_fault_address) begin
+      word = word | (32'd1 << read_fault_bit);
     end
     return word;
   endfunction
@@ -101,7 +111,7 @@ module acq_sram_model #(
       end
     end
     if (!csb0_reg && web0_reg) begin
-      dout0 <= #(READ_DELAY) read_word(addr0_reg);
+      dout0 <= #(READ_DELAY) read_word(addr0_reg, 1'b0);
     end
   end
 
@@ -113,7 +123,7 @@ module acq_sram_model #(
     #(HOLD_DELAY) dout1 = 'x;
     @(negedge clk1);
     if (!csb1_reg) begin
-      dout1 <= #(READ_DELAY) read_word(addr1_reg);
+      dout1 <= #(READ_DELAY) read_word(addr1_reg, 1'b1);
     end
   end
 
