@@ -8,7 +8,7 @@ source flow/scenes.tcl
 read_db $build/3_place.odb
 
 source $wire_rc
-read_constraints $flow_sdc
+read_mode_constraints
 
 # Clock nets keep to met3 and above, whose resistance is a sixth of met1's
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
@@ -23,7 +23,7 @@ source flow/$block/clock.tcl
 # The SDC is read again once the tree exists, so that at_mean_arrival gives
 # each port delay its reference pin at the registers' mean arrival.
 set ::clock_tree_built 1
-read_constraints $flow_sdc
+read_mode_constraints
 estimate_parasitics -placement
 
 # Setup and hold repair
@@ -38,7 +38,7 @@ write_db $build/4_cts.odb
 
 # Reports
 estimate_parasitics -placement
-foreach scene [list $slow_corner $fast_corner] {
+foreach scene $scenes {
   report_clock_latency -scenes $scene -digits 3 > $build/reports/4_cts_latency_$scene.rpt
   report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
     -digits 3 > $build/reports/4_cts_setup_$scene.rpt
@@ -67,7 +67,7 @@ foreach inst [$block_db getInsts] {
   }
 }
 set report [open $build/reports/4_cts.rpt w]
-foreach scene [list $slow_corner $fast_corner] {
+foreach scene $scenes {
   set scene_object [sta::find_scene $scene]
   puts $report [format "%s setup_wns_ns %.3f" $scene [sta::time_sta_ui [sta::worst_slack_scene $scene_object max]]]
   puts $report [format "%s setup_tns_ns %.3f" $scene [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object max]]]

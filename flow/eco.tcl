@@ -24,32 +24,27 @@ source flow/scenes.tcl
 set stage_db [expr {[info exists ::env(ECO_SOURCE_DB)] ? $::env(ECO_SOURCE_DB) : "$build/5_route.odb"}]
 source flow/routed_setup.tcl
 
-# A block's own exceptions for this repair
-if {[file exists flow/$block/eco_exceptions.tcl]} {
-  source flow/$block/eco_exceptions.tcl
-}
-
 # Extracted parasitics, the same rules as the final stage: maximum RC at the
 # slow corner, minimum at the fast one. Extraction runs in a child session
 # (flow/extract.tcl), because it rewrites the wires of the database that it
 # reads, and this session routes its database again.
 file mkdir $build/objects
 proc extract_corners {tag database} {
-  global build slow_corner fast_corner
+  global build slow_corner fast_corner scenes scene_corner
   set prefix $build/objects/5_1_eco_$tag
   exec env EXTRACT_DB=$database EXTRACT_PREFIX=$prefix \
     EXTRACT_CORNERS=[list $slow_corner max $fast_corner min] \
     openroad -no_init -exit flow/extract.tcl > $build/reports/5_1_eco_extract_$tag.log 2>@1
-  foreach scene [list $slow_corner $fast_corner] {
-    read_spef -corner $scene ${prefix}_$scene.spef
+  foreach scene $scenes {
+    read_spef -corner $scene ${prefix}_[dict get $scene_corner $scene].spef
   }
 }
 
 # Worst slacks at each corner and the pins over their slew or capacitance limit
 proc eco_figures {} {
-  global slow_corner fast_corner
+  global scenes
   set figures {}
-  foreach scene [list $slow_corner $fast_corner] {
+  foreach scene $scenes {
     set scene_object [sta::find_scene $scene]
     foreach {side kind} {max setup min hold} {
       dict set figures ${scene}_${kind}_wns_ns \
@@ -220,7 +215,9 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     source flow/$block/eco_edits.tcl
   }
 
-  repair_design -slew_margin 10 -cap_margin 10
+  with_free_constants {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   # Setup repair keeps to resizing and pin swaps. Buffer removal crashed the
   # resizer (signal 11 in stitchTrees, run 029), and rebuffering stopped on
   # nets whose global routes missed a pin (RSZ-0074, runs 029 and 030); each

@@ -58,14 +58,14 @@ exec klayout -zz \
 exec env EXTRACT_DB=$build/6_final.odb EXTRACT_PREFIX=$build/6_final \
   EXTRACT_CORNERS=[list ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min] \
   openroad -no_init -exit flow/extract.tcl > $build/reports/6_final_extract.log 2>@1
-foreach scene [list $slow_corner $fast_corner] {
-  read_spef -corner $scene $build/6_final_$scene.spef
+foreach scene $scenes {
+  read_spef -corner $scene $build/6_final_[dict get $scene_corner $scene].spef
 }
 
 # Timing with extracted parasitics
 set ::clock_tree_built 1
-read_constraints $flow_sdc
-foreach scene [list $slow_corner $fast_corner] {
+read_mode_constraints
+foreach scene $scenes {
   report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
     -digits 3 > $build/reports/6_final_setup_$scene.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} \
@@ -89,7 +89,7 @@ foreach inst [$block_db getInsts] {
   }
 }
 set report [open $build/reports/6_final.rpt w]
-foreach scene [list $slow_corner $fast_corner] {
+foreach scene $scenes {
   set scene_object [sta::find_scene $scene]
   puts $report [format "%s setup_wns_ns %.3f" $scene [sta::time_sta_ui [sta::worst_slack_scene $scene_object max]]]
   puts $report [format "%s setup_tns_ns %.3f" $scene [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object max]]]

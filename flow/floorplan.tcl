@@ -5,7 +5,7 @@ source flow/load.tcl
 read_verilog $build/1_synth.v
 link_design $top_module
 source $wire_rc
-read_constraints $flow_sdc
+read_constraints [dict get $mode_sdcs func]
 
 # Scan flops in place of plain ones, stitched into chains after placement
 set_dont_use [get_lib_cells $dont_use_cells]
@@ -59,6 +59,7 @@ set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set cells 0
+set registers 0
 set scan_flops 0
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
@@ -70,16 +71,25 @@ foreach inst [$block_db getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    if {[string match "*__sdf*" [$master getName]]} {
+    if {[regexp {__(s?e?df|dl[xr])[a-z]+_\d+$} [$master getName]]} {
+      incr registers
+    }
+    if {[regexp {__s(e?)df[a-z]+_\d+$} [$master getName]]} {
       incr scan_flops
     }
   }
 }
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+# An L-shaped core gives its own area; the core's bounding box counts the notch
+if {[info exists core_polygon_area]} {
+  set core_area $core_polygon_area
+} else {
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+}
 set report [open $build/reports/2_floorplan.rpt w]
 puts $report [format "die_um %.2f %.2f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 puts $report [format "core_um %.2f %.2f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 puts $report "cells $cells"
+puts $report "registers $registers"
 puts $report "scan_flops $scan_flops"
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "tap_area_um2 %.1f" $tap_area]

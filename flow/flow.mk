@@ -45,7 +45,7 @@ setup_value = $(if $(wildcard flow/$(1)/setup.tcl),$(shell echo 'source flow/$(1
 define block_rules
 $(1)_SETUP := flow/$(1)/setup.tcl
 $(1)_RTL := $$(call setup_value,$(1),$$$$rtl_files)
-$(1)_SDC := $$(call setup_value,$(1),$$$$flow_sdc)
+$(1)_SDC := $$(call setup_value,$(1),[join [dict values $$$$mode_sdcs]])
 $(1)_MACROS := $$(call setup_value,$(1),"$$$$macro_lefs [join [dict values $$$$macro_libs]]")
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1)
@@ -67,7 +67,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/hash/2_floorplan
 	@cat build/$(1)/reports/2_floorplan.rpt
 
 build/$(1)/hash/3_place: build/$(1)/2_floorplan.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/place.tcl flow/scan.tcl flow/fanout.tcl flow/load.tcl FORCE
+		flow/place.tcl flow/scan.tcl flow/fanout.tcl flow/scenes.tcl flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/3_place.odb: build/$(1)/hash/3_place
 	$$(call run_stage,$(1),placement,build/$(1)/reports/3_place.log,BLOCK=$(1) openroad -no_init -exit flow/place.tcl)
@@ -91,7 +91,7 @@ build/$(1)/4_cts.odb: build/$(1)/hash/4_cts
 	@cat build/$(1)/reports/4_cts.rpt
 
 build/$(1)/hash/5_route: build/$(1)/4_cts.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/route.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl flow/$(1)/eco_exceptions.tcl) flow/load.tcl FORCE
+		flow/route.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl) flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/5_route.odb: build/$(1)/hash/5_route
 	$$(call run_stage,$(1),routing,build/$(1)/reports/5_route.log,BLOCK=$(1) openroad -no_init -exit flow/route.tcl)
@@ -99,7 +99,7 @@ build/$(1)/5_route.odb: build/$(1)/hash/5_route
 
 # Post-route ECO on extracted parasitics, for the blocks that have it
 build/$(1)/hash/5_1_eco: build/$(1)/5_route.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_exceptions.tcl flow/$(1)/eco_edits.tcl flow/$(1)/clock_procs.tcl flow/$(1)/clock_split.tcl) flow/load.tcl FORCE
+		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_edits.tcl flow/$(1)/clock_procs.tcl flow/$(1)/clock_split.tcl) flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/5_1_eco.odb: build/$(1)/hash/5_1_eco
 	$$(call run_stage,$(1),post-route ECO,build/$(1)/reports/5_1_eco.log,BLOCK=$(1) openroad -no_init -exit flow/eco.tcl)

@@ -24,7 +24,7 @@ if {[dict exists $macro_libs $corner]} {
 
 # Cells kept out of synthesis, scan replacement and repair. Scan flops with a
 # second output are larger than their twins with Q alone.
-set dont_use_cells {*probe* *lpflow* *edfxtp* *sdfrbp* *sdfsbp* *sdfxbp* *sdfbbp* *sdfbbn*}
+set dont_use_cells {*probe* *lpflow* *edfxtp* *edfxbp* *sdfrbp* *sdfsbp* *sdfxbp* *sdfbbp* *sdfbbn*}
 
 # Wire parasitics as correlated for the platform, set once a design is loaded
 set wire_rc $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl

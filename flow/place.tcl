@@ -2,9 +2,11 @@
 
 source flow/load.tcl
 
+source flow/scenes.tcl
+
 read_db $build/2_floorplan.odb
 source $wire_rc
-read_constraints $flow_sdc
+read_mode_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 set_dont_use [get_lib_cells $dont_use_cells]
@@ -67,8 +69,10 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
-repair_design -slew_margin 10 -cap_margin 10
+with_free_constants {
+  buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup
 
 # Legal placement
@@ -97,9 +101,11 @@ write_db $build/3_place.odb
 estimate_parasitics -placement
 group_path -name inputs -from [all_inputs]
 group_path -name outputs -to [all_outputs]
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-  > $build/reports/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $build/reports/3_place_hold.rpt
+foreach scene $scenes {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $build/reports/3_place_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -digits 3 > $build/reports/3_place_hold_$scene.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/3_place_electrical.rpt
 
 set cells 0
@@ -113,11 +119,13 @@ foreach inst [$block_db getInsts] {
   }
 }
 set report [open $build/reports/3_place.rpt w]
-puts $report "corner $corner"
-puts $report [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $report [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $report [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $report [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+foreach scene $scenes {
+  set scene_object [sta::find_scene $scene]
+  puts $report [format "%s setup_wns_ns %.3f" $scene [sta::time_sta_ui [sta::worst_slack_scene $scene_object max]]]
+  puts $report [format "%s setup_tns_ns %.3f" $scene [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object max]]]
+  puts $report [format "%s hold_wns_ns %.3f" $scene [sta::time_sta_ui [sta::worst_slack_scene $scene_object min]]]
+  puts $report [format "%s hold_tns_ns %.3f" $scene [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object min]]]
+}
 puts $report "cells $cells"
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "utilization_pct %.2f" [expr {100.0 * [rsz::utilization]}]]

@@ -15,6 +15,7 @@ utl::teeStringBegin
 global_route -congestion_report_file $build/reports/5_route_congestion.rpt -verbose
 set route_log [utl::teeStringEnd]
 regexp {\nTotal\s+(\d+)\s+(\d+)\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> resources demand overflow
+set cells_before_repair [llength [[ord::get_db_block] getInsts]]
 
 # Repair on global route parasitics, then the block's own changes where it
 # has any
@@ -26,7 +27,9 @@ estimate_parasitics -global_routing
 if {[file exists flow/$block/clock_route.tcl]} {
   source flow/$block/clock_route.tcl
 }
-repair_design -slew_margin 20 -cap_margin 20
+with_free_constants {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100
 if {[file exists flow/$block/eco.tcl]} {
   source flow/$block/eco.tcl
@@ -38,12 +41,18 @@ global_route -end_incremental -congestion_report_file $build/reports/5_route_con
 # Timing on global route parasitics, for the stage report
 estimate_parasitics -global_routing
 set global_route_slack {}
-foreach scene [list $slow_corner $fast_corner] {
+foreach scene $scenes {
   set scene_object [sta::find_scene $scene]
   foreach {side kind} {max setup min hold} {
     dict set global_route_slack $scene ${kind}_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]]
     dict set global_route_slack $scene ${kind}_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]
   }
+}
+
+# A floorplan study stops here, with the global routes' figures
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  source flow/global_figures.tcl
+  exit
 }
 
 # Antennas on the global routes

@@ -7,7 +7,7 @@ set corner ss_100C_1v60
 source flow/$block/setup.tcl
 set liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set dont_use {}
-foreach pattern {*probe* *lpflow* *edfxtp*} {
+foreach pattern {*probe* *lpflow* *edfxtp* *edfxbp*} {
   lappend dont_use -dont_use $pattern
 }
 
@@ -40,9 +40,10 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Plain flops, replaced by scan flops in the floorplan stage. edfxtp stays
-# unused, because its scan twin sedfxtp costs about twice the delay of
-# sdfxtp's mux at the slow corner.
+# Plain flops, replaced by scan flops in the floorplan stage. The enable
+# flops edfxtp and edfxbp stay unused, because their scan twins cost about
+# twice the delay of sdfxtp's mux at the slow corner, and edfxbp's second
+# output is never read (364 of them in the top of run 038).
 dfflibmap -liberty $liberty {*}$dont_use
 opt
 
@@ -75,7 +76,7 @@ set design [dict get [json::json2dict [read $channel]] design]
 close $channel
 set flops 0
 dict for {cell count} [dict get $design num_cells_by_type] {
-  if {[regexp {__(df|sdf|dlx)} $cell]} {
+  if {[regexp {__(s?e?df|dl[xr])[a-z]+_\d+$} $cell]} {
     incr flops $count
   }
 }

@@ -1,10 +1,11 @@
 # Layout picture of a level for the README, run as:
-#   klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd png=PNG [-rd width=800]
+#   klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd png=PNG [-rd width=800] [-rd cells=1]
 import pya
 
 gds = gds  # noqa: F821 (set by -rd)
 png = png  # noqa: F821
 width = int(globals().get("width", 800))
+cells = globals().get("cells", "0") == "1"
 
 view = pya.LayoutView()
 view.load_layout(gds, 0)
@@ -21,6 +22,10 @@ layers = [
     ("71/20", 0xc0a020),   # met4
     ("72/20", 0x8040a0),   # met5
 ]
+# With cells=1, local interconnect alone, which shows where the cells stand,
+# and met4 for the macros' pins and straps
+if cells:
+    layers = [("67/20", 0x404040), ("71/20", 0xe0c080)]
 view.clear_layers()
 for source, color in layers:
     props = pya.LayerPropertiesNode()

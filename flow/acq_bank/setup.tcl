@@ -13,7 +13,10 @@ set rtl_files {
 }
 set blackboxes {}
 set clock_period_ns 12.5
-set flow_sdc constraints/acq_bank_flow.sdc
+set mode_sdcs {
+  func constraints/acq_bank_func.sdc
+  shift constraints/acq_bank_shift.sdc
+}
 
 # No macros inside the bank
 set macro_lefs {}
@@ -28,4 +31,8 @@ set max_routing_layer met4
 # sized for the final figure.
 set layout_growth 1.18
 set utilization 0.50
-set place_density 0.60
+# Placement spreads the cells over the whole core: the placed cells fill
+# about 44.5% of it, and the target leaves 2.5 points above that. At 0.60
+# the cells packed toward the north pin edge and left the south quarter at
+# 6% (run 038), and at 0.52 at 25%.
+set place_density 0.47

@@ -7,6 +7,17 @@ proc pin_center {iterm_or_bterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Functional scenes, named after their corner, sort ahead of the others
+proc functional_first {first second} {
+  global scene_corner
+  set first_rank [expr {$first eq [dict get $scene_corner $first] ? 0 : 1}]
+  set second_rank [expr {$second eq [dict get $scene_corner $second] ? 0 : 1}]
+  if {$first_rank != $second_rank} {
+    return [expr {$first_rank - $second_rank}]
+  }
+  return [string compare $first $second]
+}
+
 # Arrivals
 # The arrival of the rising edge at a pin in each scene, midway between its
 # early and late figure, in ns.
@@ -24,9 +35,17 @@ proc rise_arrival {iterm} {
     }
     $paths finish
   }
+  # Each corner's arrival comes from its functional scene, or from another
+  # mode's where case analysis stops the clock in functional use (behind the
+  # MBIST's clock gates, for one).
+  global scene_corner
   set arrival {}
-  dict for {scene values} $times {
-    dict set arrival $scene [expr {1e9 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+  foreach scene [lsort -command functional_first [dict keys $times]] {
+    set values [dict get $times $scene]
+    set key [dict get $scene_corner $scene]
+    if {![dict exists $arrival $key]} {
+      dict set arrival $key [expr {1e9 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+    }
   }
   return $arrival
 }
@@ -58,6 +77,7 @@ proc refresh_parasitics {} {
   }
 }
 proc update_arrivals {} {
+  propagate_all_clocks
   refresh_parasitics
   sta::worst_slack_cmd max
 }

@@ -120,6 +120,7 @@ initialize_floorplan -site unithd \
     $notch_left $notch_bottom $notch_left $core_top $core_left $core_top]
 make_tracks
 
+set core_polygon_area [expr {$core_width * $core_height - ($core_right - $notch_left) * ($core_top - $notch_bottom)}]
 puts [format "Outline: die %.2f x %.2f um, notch %.2f x %.2f um, core L %.0f um2 for %.0f um2 of cells" \
   $die_width $die_height [expr {$die_width - $die_notch_left}] [expr {$die_height - $die_notch_bottom}] \
   [expr {$core_width * $core_height - ($core_right - $notch_left) * ($core_top - $notch_bottom)}] $cell_area]
@@ -145,6 +146,19 @@ proc sram_bottom {bottom height} {
   return [expr {round(($top - $height) * 1000) / 1000.0}]
 }
 
+# Macro arrangement
+# north_scores: the score SRAMs in the north of the west leg, above a wide
+# channel for the score engines, the arbiter and lock control. south_band:
+# the score SRAMs 250 um above the banks, as built up to run 038.
+# split_replays: carriers 0 and 1 replay beside the notch's west edge, 2 and
+# 3 under its south edge, each column by its own vit pins. The floorplan
+# study of run 040 chose north_scores (doc/spec.rst, Floorplan).
+set arrangement [expr {[info exists ::env(FLOORPLAN_ARRANGEMENT)] ? $::env(FLOORPLAN_ARRANGEMENT) : "north_scores"}]
+if {$arrangement ni {south_band north_scores split_replays}} {
+  error "unknown macro arrangement $arrangement"
+}
+puts "Macro arrangement: $arrangement"
+
 # Replay SRAMs
 # A 2 by 2 block in the south leg east of the banks. Port 1 (dout1, clk1) is
 # on the macro's north edge, so the lower row stands in R0 and the upper row
@@ -165,6 +179,21 @@ if {$upper_row + $replay_height > $notch_bottom - $sram_edge_clearance} {
   error "replay block does not fit under the notch"
 }
 
+# With split replays, carriers 0 and 1 stand in a column west of the notch,
+# the lower in R0 and the upper in MX about a middle channel, and carriers
+# 2 and 3 in one column under the notch's south edge.
+# The two columns' middle channels are 60 um, and the score SRAMs stand
+# 200 um above the banks, so that carrier 0's replay is 150 um from score B
+# above it: at 80 and 250 um the 70 um between them overflowed in global
+# routing.
+set north_channel 60.0
+if {$arrangement eq "split_replays"} {
+  set west_column [snap [expr {$notch_left - $sram_edge_clearance - $replay_width}] $site_width]
+  set east_column [snap [expr {($notch_left + $core_right - $replay_width) / 2}] $site_width]
+  set north_upper [sram_bottom [expr {$core_top - $sram_edge_clearance - $replay_height - $sram_top_pitch}] $replay_height]
+  set north_lower [sram_bottom [expr {$north_upper - $north_channel - $replay_height}] $replay_height]
+}
+
 set replays [instances_of sky130_sram_2kbyte_1rw1r_32x512_8]
 if {[llength $replays] != 4} {
   error "expected 4 replay SRAMs, found [llength $replays]"
@@ -172,10 +201,16 @@ if {[llength $replays] != 4} {
 foreach inst $replays {
   regexp {u_replay(\d)} [$inst getName] -> carrier
   set x [expr {$carrier < 2 ? $west_column : $east_column}]
+  set lower $lower_row
+  set upper $upper_row
+  if {$arrangement eq "split_replays" && $carrier < 2} {
+    set lower $north_lower
+    set upper $north_upper
+  }
   if {$carrier % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list $x $lower_row] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $lower] -orientation R0 -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x $upper_row] -orientation MX -exact
+    place_macro -macro_name [$inst getName] -location [list $x $upper] -orientation MX -exact
   }
 }
 
@@ -183,6 +218,11 @@ foreach inst $replays {
 # A above banks 0 and 1, B above banks 2 and 3, both in R0: the write port
 # (din0) faces the banks' drain pins and the read port faces the arbiter.
 set score_row [sram_bottom [expr {$bank_top + $score_channel}] $score_height]
+if {$arrangement eq "north_scores"} {
+  set score_row [sram_bottom [expr {$notch_bottom + $sram_edge_clearance}] $score_height]
+} elseif {$arrangement eq "split_replays"} {
+  set score_row [sram_bottom [expr {$bank_top + 200.0}] $score_height]
+}
 set scores [instances_of sky130_sram_1kbyte_1rw1r_32x256_8]
 if {[llength $scores] != 2} {
   error "expected 2 score SRAMs, found [llength $scores]"
@@ -258,16 +298,22 @@ for {set carrier 0} {$carrier < 3} {incr carrier} {
   set x [expr {$core_left + ($carrier + 1) * $bank_width + $carrier * $bank_gap}]
   block_unpinned $x $core_bottom [expr {$x + $bank_gap}] $bank_top
 }
-block_unpinned $bank_row_right $lower_row $west_column [expr {$lower_row + $replay_height}]
-block_unpinned [expr {$west_column + $replay_width}] $lower_row $east_column [expr {$upper_row + $replay_height}]
-block_unpinned $west_column [expr {$lower_row + $replay_height}] [expr {$east_column + $replay_width}] $upper_row
+if {$arrangement eq "split_replays"} {
+  block_unpinned [expr {$west_column + $replay_width}] $north_lower $notch_left [expr {$north_upper + $replay_height}]
+  block_unpinned $west_column [expr {$north_lower + $replay_height}] [expr {$west_column + $replay_width}] $north_upper
+  block_unpinned $east_column [expr {$lower_row + $replay_height}] [expr {$east_column + $replay_width}] $upper_row
+} else {
+  block_unpinned $bank_row_right $lower_row $west_column [expr {$lower_row + $replay_height}]
+  block_unpinned [expr {$west_column + $replay_width}] $lower_row $east_column [expr {$upper_row + $replay_height}]
+  block_unpinned $west_column [expr {$lower_row + $replay_height}] [expr {$east_column + $replay_width}] $upper_row
+}
 
 # Pins
 # Pins sit on the routing tracks, evenly spread over their stretch of edge,
 # on met3 along vertical edges and met2 along horizontal ones.
 proc spread_pins {names edge fixed from to} {
   set block [ord::get_db_block]
-  if {$edge eq "west"} {
+  if {$edge in {west notch_west}} {
     set layer met3
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     set tracks [$grid getGridY]
@@ -284,7 +330,7 @@ proc spread_pins {names edge fixed from to} {
   set index 0
   foreach name $names {
     set along [expr {$offset + round(($from + ($index + 0.5) * $step - $offset) / $pitch) * $pitch}]
-    if {$edge eq "west"} {
+    if {$edge in {west notch_west}} {
       place_pin -pin_name $name -layer $layer -location [list $fixed $along] -pin_size $size
     } else {
       place_pin -pin_name $name -layer $layer -location [list $along $fixed] -pin_size $size
@@ -313,8 +359,13 @@ spread_pins $symbol_pins west 0.5 [expr {$bank_top + 20}] [expr {$score_row + $s
 # Viterbi hand-off on the notch's south edge, each pair of carriers over its
 # replay column
 set notch_pin_y [expr {$die_notch_bottom - 0.5}]
-spread_pins [concat [port_names vit0_*] [port_names vit1_*]] south $notch_pin_y \
-  [expr {max($die_notch_left, $west_column) + 20}] [expr {$west_column + $replay_width}]
+if {$arrangement eq "split_replays"} {
+  spread_pins [concat [port_names vit0_*] [port_names vit1_*]] notch_west [expr {$die_notch_left - 0.5}] \
+    [expr {$die_notch_bottom + 20}] [expr {$north_upper + $replay_height}]
+} else {
+  spread_pins [concat [port_names vit0_*] [port_names vit1_*]] south $notch_pin_y \
+    [expr {max($die_notch_left, $west_column) + 20}] [expr {$west_column + $replay_width}]
+}
 spread_pins [concat [port_names vit2_*] [port_names vit3_*]] south $notch_pin_y \
   $east_column [expr {$east_column + $replay_width}]
 

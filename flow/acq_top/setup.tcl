@@ -32,8 +32,11 @@ set rtl_files {
 # stopped the hierarchy check.
 set blackboxes {}
 set clock_period_ns 12.5
-set flow_sdc constraints/acq_top_flow.sdc
-set func_sdc constraints/acq_top_func.sdc
+set mode_sdcs {
+  func constraints/acq_top_func.sdc
+  shift constraints/acq_top_shift.sdc
+  bist constraints/acq_top_bist.sdc
+}
 
 # Macros: the SRAMs' run-time views and the bank's abstract and timing views
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
@@ -72,10 +75,10 @@ set min_routing_layer met1
 set max_routing_layer met4
 # Cell area grows from the scan netlist to the final layout by repair, the
 # clock tree, delay cells and antenna diodes: at the top from 158,588 to
-# 226,206 um2 (run 024), 1.43 times, far more than the bank's 1.17, because
-# its long nets take repair buffers and 2,082 diodes. The outline is sized
-# for the final figure.
-set layout_growth 1.43
+# 228,206 um2 (run 038), 1.439 times, far more than the bank's 1.17, because
+# its long nets take repair buffers and 2,289 diodes. At 1.43 the final
+# layout came out at 45.01%, so the outline is sized for 1.45.
+set layout_growth 1.45
 set utilization 0.45
 
 # The bank's own clock insertion to its port registers, the mean arrival at
