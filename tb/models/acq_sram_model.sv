@@ -40,7 +40,7 @@ module acq_sram_model #(
   // Planted faults: +sram_fault=NAME:ADDRESS:BIT reads that bit stuck at 1 on
   // both ports, and +sram_read_fault=NAME:ADDRESS:BIT on port 1 alone, in the
   // instances whose path contains NAME.
-  function automatic void read_setting(string plusarg, output bit here, output int address, output int bit_index);
+  task automatic read_setting(input string plusarg, output bit here, output int address, output int bit_index);
     string setting;
     string path;
     string name;
@@ -73,7 +73,7 @@ module acq_sram_model #(
     address = field.atoi();
     field = setting.substr(second_colon + 1, setting.len() - 1);
     bit_index = field.atoi();
-  endfunction
+  endtask
 
   initial begin
     read_setting("sram_fault=%s", fault_here, fault_address, fault_bit);
