@@ -119,6 +119,59 @@ proc route_eco {} {
 # 030). Routed again once everything else stands, with fresh global routes,
 # it took 480 um. Every net whose wire is more than twice its pins' spread
 # plus 150 um loses its wire and is routed again here, before extraction.
+# Nets that repair_design leaves over the slew limit
+# On a two-pin net that routing took round it neither resized the largest
+# driver nor buffered (run 041: an o21ai_4 at 1.014 ns into a buffer 145 um
+# away). Each such signal net gets a buffer midway between its driver and
+# its loads, which splits the wire.
+proc buffer_slow_nets {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set violations [utl::redirectStringEnd]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $violations "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0}]
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name slew_buffer -net_name slew_buffer_net
+  }
+  puts "ECO: [llength $nets] nets over the slew limit buffered"
+}
+
 proc wire_length {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -182,12 +235,13 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_ec
 report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {slew cap fanout} \
   -digits 3 > $build/reports/5_1_eco_setup_before.rpt
 
-# Two rounds: the first makes the block's edits and repairs; the second
-# extracts that result again and repairs on it. The first round times the
+# Three rounds: the first makes the block's edits and repairs; each later
+# one extracts the result again and repairs on it. The first round times the
 # nets that it changed on global route estimates, and a clock net split
 # round an SRAM came out later than those (run 032: a 0.265 ns hold miss
-# that the round did not see).
-set eco_rounds 2
+# that the round did not see). After two rounds two pins were still 14 ps
+# over the slew limit in run 041.
+set eco_rounds 3
 set rerouted_total 0
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   if {$eco_round > 1} {
@@ -215,9 +269,13 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     source flow/$block/eco_edits.tcl
   }
 
+  # The margin covers the step from the changed nets' estimates to their
+  # extraction: at 10% two signal pins came out 16 ps over (run 041).
   with_free_constants {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 20
   }
+  buffer_slow_nets
+
   # Setup repair keeps to resizing and pin swaps. Buffer removal crashed the
   # resizer (signal 11 in stitchTrees, run 029), and rebuffering stopped on
   # nets whose global routes missed a pin (RSZ-0074, runs 029 and 030); each

@@ -159,3 +159,130 @@ proc feed_far_gates {limit} {
   }
   return $buffers
 }
+
+# Repeaters on the feeds of split and leaf buffers
+# A split buffer stands among its loads, so the wire from the tree buffer
+# above it can be long: in run 041 one ran 1,577 um and reached the buffer
+# with 1.27 ns of slew at ss, and a port register below it came 1 ns after
+# the clock's mean. Loads more than 1.3 times the reach from their driver
+# are grouped, and each group gets a clkbuf_16 the reach short of it, on the
+# line from the group to the driver; the next pass repeats the feed that is
+# left, until every feed is within 1.3 times the reach.
+proc repeat_split_feeds {reach} {
+  set repeaters 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "clock_split*" [$inst getName]] || [string match "clock_repeater*" [$inst getName]] \
+          || [string match "clkbuf_leaf_*" [$inst getName]]} {
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+    set added 0
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [pin_center $driver] driver_x driver_y
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [pin_center $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 1.3 * $reach} {
+          lappend far $iterm
+        }
+      }
+      if {![llength $far]} {
+        continue
+      }
+      foreach group [split_groups $far $reach] {
+        lassign [nearest_to_mean $group] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set share [expr {$reach / $distance}]
+        set location [list [expr {$x + ($driver_x - $x) * $share}] [expr {$y + ($driver_y - $y) * $share}]]
+        insert_buffer -net [$net getName] -load_pins [pin_names $group] \
+          -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
+          -buffer_name clock_repeater -net_name clock_repeater_net
+        incr added
+      }
+    }
+    incr repeaters $added
+    if {!$added} {
+      break
+    }
+  }
+  return $repeaters
+}
+
+# Split and leaf buffers fed from a tree buffer behind them
+# The tree builder can hang a leaf group on a buffer that stands well away
+# from it in the wrong direction: in run 041 a group near the notch hung on a
+# buffer 1,577 um to the southwest and reached its registers 1 ns after the
+# tree's mean at ss, a port register among them. A split or leaf buffer whose
+# feed is longer than 1.3 times the reach moves to the buffer above in the
+# tree whose output gives its registers the arrival nearest the target,
+# reckoned from the feed's length and the group's own delay below it. The
+# feed is reckoned at 0.65 ps per um at ss, as that feed of run 041 took
+# 1.0 ns with repeaters, since a net that insert_buffer makes carries no
+# extracted parasitics until the next extraction.
+proc rehang_late_splits {reach target} {
+  global slow_corner
+  update_arrivals
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "clock_split*" [$inst getName]] && ![string match "clkbuf_leaf_*" [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_center $input] x y
+    lassign [pin_center $driver] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= 1.3 * $reach} {
+      continue
+    }
+    set registers [lindex [tree_sinks [[$inst getFirstOutput] getNet]] 0]
+    if {![llength $registers]} {
+      continue
+    }
+    set input_arrival [dict get [rise_arrival $input] $slow_corner]
+    set below [expr {[dict get [mean_arrival $registers] $slow_corner] - $input_arrival}]
+    set rate 0.00065
+    set best $driver
+    set best_error [expr {abs([dict get [rise_arrival $driver] $slow_corner] + $rate * $distance + $below - $target)}]
+    set candidate $driver
+    while {1} {
+      set candidate_input [[$candidate getInst] findITerm A]
+      if {$candidate_input eq "NULL" || [$candidate_input getNet] eq "NULL"} {
+        break
+      }
+      set candidate [[$candidate_input getNet] getFirstOutput]
+      if {$candidate eq "NULL" || ![string match "*clkbuf*" [[[$candidate getInst] getMaster] getName]]} {
+        break
+      }
+      lassign [pin_center $candidate] candidate_x candidate_y
+      set estimate [expr {[dict get [rise_arrival $candidate] $slow_corner] \
+        + $rate * (abs($x - $candidate_x) + abs($y - $candidate_y)) + $below}]
+      if {abs($estimate - $target) < $best_error - 0.1} {
+        set best $candidate
+        set best_error [expr {abs($estimate - $target)}]
+      }
+    }
+    if {$best ne $driver} {
+      $input disconnect
+      $input connect [$best getNet]
+      incr moved
+    }
+  }
+  return $moved
+}
