@@ -4,13 +4,14 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci formal path-excerpt-bad model-test taps taps-check signoff-quick signoff-early floorplan-check floorplan-check-bad signoff own-checks release clean
+.PHONY: all ci floorplan-check-final formal path-excerpt-bad model-test taps taps-check signoff-quick signoff-early floorplan-check floorplan-check-bad signoff own-checks release clean
 
 all: place-acq_top
 
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
+include scripts/handoff.mk
 
 # Reference model and generated constants
 model-test:
@@ -34,6 +35,10 @@ signoff-early: place-acq_bank synth-acq_top
 
 floorplan-check: place-acq_bank place-acq_top
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The same targets on the final layouts, which decide utilization
+floorplan-check-final: final-acq_bank final-acq_top
+	FLOORPLAN_STAGE=6_final openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Each bad input must fail the floorplan check on its own item
 floorplan-check-bad: place-acq_top
@@ -64,14 +69,14 @@ formal:
 ci: model-test taps-check path-excerpt-bad formal signoff-quick place-acq_bank signoff-early floorplan-check floorplan-check-bad
 
 # Whole sign-off from a clean checkout: both levels to GDS, the command on each, then our own checks
-signoff: final-acq_bank views-acq_bank final-acq_top
+signoff: final-acq_bank views-acq_bank final-acq_top views-acq_top
 	signoff run signoff/acq_bank.toml -j $(JOBS) --out build/signoff/acq_bank
 	signoff run signoff/acq_top.toml -j $(JOBS) --out build/signoff/acq_top
 	$(MAKE) own-checks SCAN_STAGE=6_final
 
 own-checks:
 	$(MAKE) scan-map-acq_bank scan-map-acq_top scan-sim-acq_bank scan-sim-acq_top
-	$(MAKE) fourstate flat-timing floorplan-check
+	$(MAKE) fourstate flat-timing floorplan-check floorplan-check-final
 	sh scripts/bank_port_skew.tcl
 
 # Hand-off views of both levels: GDS, abstract, Liberty, netlist, parasitics and constraints

@@ -50,3 +50,12 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
+
+# Hand-off views committed under views/, against the ones this build made
+[[rebuilt]]
+committed = "views/acq_bank/acq_bank.lef"
+built = "build/acq_bank/views/acq_bank.lef"
+
+[[rebuilt]]
+committed = "views/acq_bank/acq_bank_*.lib"
+built = "build/acq_bank/views/acq_bank_*.lib"

@@ -203,3 +203,48 @@ input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+# Faults of this design
+[[fault]]
+name = "replay_capture_falling_edge"
+patch = "tests/faults/replay_capture_falling_edge.patch"
+fails = "bench"
+
+[[fault]]
+name = "replay_take_cycle_late"
+patch = "tests/faults/replay_take_cycle_late.patch"
+fails = "bench"
+
+# The bench and gatesim pass with this one, because the macro model drives
+# dout well before the next edge. Only the placed top's dout nets show it, so
+# its build places the top and it runs at a release.
+[[fault]]
+name = "bist_compare_before_capture"
+patch = "tests/faults/bist_compare_before_capture.patch"
+build = "BLOCK=acq_top yosys -q -c flow/synth.tcl && BLOCK=acq_top THREADS=3 openroad -no_init -exit flow/floorplan.tcl && BLOCK=acq_top THREADS=3 openroad -no_init -exit flow/place.tcl"
+command = "FLOORPLAN_LEVEL=acq_top openroad -exit -no_init -no_splash scripts/check_floorplan.tcl"
+says = "FAIL     acq_top  dout_capture"
+needs = ["build/acq_top/3_place.odb"]
+release = true
+
+[[fault]]
+name = "request_without_sync"
+patch = "tests/faults/request_without_sync.patch"
+build = "BLOCK=acq_top yosys -q -c flow/synth.tcl && BLOCK=acq_top THREADS=3 openroad -no_init -exit tests/faults/link_db.tcl"
+fails = "crossings:synchroniser/u_regfile.core_ack_q_reg"
+
+[[fault]]
+name = "lockup_latch_cut"
+build = "openroad -no_init -exit tests/faults/cut_lockup.tcl"
+command = "scripts/scan_shift_sim.sh acq_top --db build/acq_top/6_final.odb --bank-db build/acq_bank/6_final.odb"
+says = "SCAN FAIL: 1 of 20 chains"
+needs = ["build/acq_top/6_final.odb", "build/acq_bank/6_final.odb"]
+
+# Hand-off views committed under views/, against the ones this build made
+[[rebuilt]]
+committed = "views/acq_top/acq_top.lef"
+built = "build/acq_top/views/acq_top.lef"
+
+[[rebuilt]]
+committed = "views/acq_top/acq_top_*.lib"
+built = "build/acq_top/views/acq_top_*.lib"
