@@ -116,3 +116,74 @@ its severity, the fix and the test or run that covers it. Bench runs are named b
        request low since its reset.
      - bench ``test=resets`` (core reset of 5 cycles while a write's request is high: status 0x03, no
        effect)
+
+Closure review
+--------------
+
+Once both levels had passed sign-off (run 038), the layouts, constraints, flow and run records were
+read again for what a passing run can still hide. Each row gives the case, its fix and the run or
+test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - shown by
+   * - C1
+     - Repair worked on a flow SDC that left ``scan_en``, ``test_mode`` and the MBIST select free, so
+       it chased paths that no mode has (placed slack -1.161 ns in run 026), while it never saw the
+       shift-mode hold paths between the clocks, which the ECO then mended with 20 delay cells picked
+       by register name and a false path of its own.
+     - Every stage times the func, shift and bist SDCs at ss and ff (``flow/scenes.tcl``). The flow
+       SDCs, the name-picked cells and the flow-only false path are gone. Port buffering and
+       electrical repair run with the case analysis taken off, because they skip constant nets.
+     - placed and final slack per mode in each stage's report (runs 039, 041); the README's table
+   * - C2
+     - The bank's placement at a density of 0.60 left the south quarter of its core at 6% cell
+       density (run 038).
+     - Placement density 0.47, 2.5 points above the placed utilization.
+     - floorplan check item ``spread``: quarters 42.9% to 49.6% in the final bank (run 039), and it
+       fails run 038's bank at 6.1%; the README picture
+   * - C3
+     - All macros of the top stood in the south band, and about 27% of the L held nothing.
+     - Floorplan study of three arrangements to global route. ``north_scores`` (score SRAMs in the
+       west leg's north) measured best and was adopted.
+     - run 040 (figures and pictures of each candidate); doc/spec.rst, Floorplan
+   * - C4
+     - The top's clock was balanced three times, twice on estimates that the next stage overturned.
+     - Mended in part. With the score SRAMs in the north, no clock net comes out of detailed routing
+       far round, and the banks' pins stand at most 0.188 ns early before the ECO (0.451 ns in run
+       038). The ECO still splits wide clock nets and now moves long feeds up the tree, because the
+       tree builder hangs some leaf groups on buffers far away. The routing stage's own balance on
+       global routes stays, and the clock stage still balances the bank pins with run 025's
+       insertion delay.
+     - run 040 (3 and 4 clock nets over twice their spread at global route); run 041: 0 of the ECO's
+       16 rerouted nets are clock nets (5 of 37 in run 038), 3 delay cells (4), 30 nets split with
+       54 buffers (40 with 63), 8 buffers moved up the tree, 17 repeaters
+   * - C5
+     - The floorplan check added the tap share on top of the utilization target and passed a core
+       over 45% or 50%.
+     - The check holds the target itself, counts diodes and can read the final database.
+     - fails run 038's final top at 45.005%; bad case ``tests/cases/floorplan_bad/utilization.tcl``
+   * - C6
+     - Synthesis mapped 364 flops to ``edfxbp_1``, and the reports counted 3,184 registers for the
+       3,548 on the chains.
+     - ``edfxbp`` joins ``edfxtp`` among the cells kept out; the reports count every register.
+     - synthesis and floorplan reports of run 041: 3,548 registers and scan flops, no enable flop
+   * - C7
+     - Fourteen mutants survived the bench.
+     - Seven new or stronger bench tests, two equivalence proofs, five arguments.
+     - doc/mutants.rst; ``make formal``; mutants check top 29/30 and 19/20, bank 29/30 and 16/20
+       (bank survivor 108 remains a listed miss)
+   * - C8
+     - Run records gave figures but no paths.
+     - ``scripts/path_excerpt.py`` tabulates the worst setup and hold path of every mode and corner.
+     - records 038 and 041, section Worst paths; ``make path-excerpt-bad``
+   * - C9
+     - The top's final utilization was 45.01% of its core (run 038), and the bank's notes gave figures
+       of an earlier outline.
+     - Layout growth 1.45 from the measured 1.439; doc/integration.rst read again from the final bank.
+     - floorplan check on run 041's final databases; doc/integration.rst

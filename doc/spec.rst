@@ -295,8 +295,9 @@ Floorplan
 Both outlines come from the synthesized netlists' cell areas after scan replacement, grown by the
 factor that placement repair, the clock tree, delay cells and antenna diodes added in the last
 layout of each level. The bank grew from 93,181 to 109,440 um2 (run 015), 1.174 times, and is sized
-for 1.18; the top grew from 158,588 to 226,206 um2 (run 024), 1.426 times, and is sized for 1.43.
-The first outlines used 1.16 for both, and run 015's bank came out at 50.49%. Taps stand one in every
+for 1.18; the top grew from 158,588 to 228,206 um2 (run 038), 1.439 times, and is sized for 1.45.
+The first outlines used 1.16 for both, and run 015's bank came out at 50.49%; sized for 1.43, run
+038's top came out at 45.01%. Taps stand one in every
 28 um of row, which takes 0.46 / 28 = 1.64% of the rows. The RTL is frozen (see the README), so
 these areas are the frozen design's.
 
@@ -309,8 +310,9 @@ The bank is a 1:2 rectangle at 50% utilization (cells and taps over the core):
    core        334.42 x 680.00 um (whole sites and rows, 227,406 um2)
    die         345.46 x 690.92 um
 
-Its rebuilt final layout (run 025) holds 107,732 um2 of cells and 3,784 um2 of taps, 49.04% of the
-core.
+Its final layout (run 039) holds 108,614 um2 of cells and 3,784 um2 of taps, 49.43% of the core.
+Placement spreads the cells over the whole core at a density of 0.47, about 2.5 points above the
+placed utilization, so that no quarter of the core stays empty.
 
 All bank pins sit on its north edge, so the four copies stand in one row, all in R0, 40 um apart,
 along the south side of the west leg, flush with the core edge on their pinless sides.
@@ -320,20 +322,21 @@ Viterbi decoder. Utilization is taken on the L-shaped core, counting the banks a
 
 .. code-block:: text
 
-   cells       158,588 um2 x 1.43                   =   226,781 um2
+   cells       159,019 um2 x 1.45                   =   230,578 um2
    banks       4 x 345.46 x 690.92                  =   954,741 um2
    replay      4 x 683.10 x 416.54                  = 1,138,154 um2
    score       2 x 479.78 x 397.50                  =   381,425 um2
-   L core      (226,781 + 0.9836 x 2,474,320) / (0.45 - 0.0164) = 6.14 mm2
+   L core      (230,578 + 0.9836 x 2,474,320) / (0.45 - 0.0164) = 6.14 mm2
    box         6.14 / (1 - 0.45 x 0.40)             =  7.49 mm2, at H = 0.75 W
-   core        3,158.82 x 2,369.12 um, notch 1,421.40 x 946.56 um (L core 6,138,183 um2)
-   die         3,179.06 x 2,390.88 um
+   core        3,161.12 x 2,371.84 um (L core 6,147,491 um2)
+   die         3,181.36 x 2,393.60 um, notch 1,422.32 x 949.28 um
 
 The die is rectilinear, so no row, cell or wire lies in the notch. The SRAM arrangement follows the
 data flow:
 
-- Score SRAMs A and B stand in the west leg above banks 0 and 1 and above banks 2 and 3, near the
-  arbiter and lock control.
+- Score SRAMs A and B stand in the west leg's north, 40 um above the notch's level, over banks 0 and
+  1 and over banks 2 and 3. The channel of about 770 um between them and the banks holds the score
+  engines, the arbiter and lock control.
 - The four replay SRAMs form a 2 by 2 block in the south leg east of the banks. Port 1 and ``dout1``
   are on the macro's north edge, so the lower row is R0 and the upper row MX, and both rows' read
   ports face the middle channel, where the reader, de-rotation and depuncturing sit.
@@ -341,6 +344,14 @@ data flow:
   edge, within 100 um of their pins (review finding R9). No blockage covers those rows.
 - Every SRAM keeps at least 40 um to the core edge and 60 um to the next macro. Soft blockages cover
   only the parts of channels that face no macro pins.
+
+The arrangement was chosen by a study of three to global route (run 040). With the score SRAMs 250
+um above the banks, as up to run 038, the west leg's north held nothing, and after repair on the
+global routes the worst setup slack at ss was 0.489 ns. With them in the north it was 0.955 ns, for
+1.7% less wire, 54 fewer repair cells and about half the fully used routing cells, at the cost of
+3,254 um2 more clock and hold buffers. Splitting the replay SRAMs across the notch's two edges did
+not route: the notch's west edge is 947 um tall, and two replays of 416.5 um leave no read channel
+for two carriers' logic (2,119 overflows).
 
 Pins follow the neighbours: symbols on the west edge in carrier order, the Viterbi hand-off on the
 notch's south edge above the replay columns, and the ring, lock status, scan, clocks and resets on

@@ -36,3 +36,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 036-top-eco-clock-balance,2026-12-23,eb31513,acq_top,signoff-timing,1.088,,0.026,0,0,227119.1,19843,ECO balances root banks and ring on extraction; on run 030's routed database: timing groups pass but clocks (pin slew 303 ps tt); flat timing passes
 037-top-eco-clock-split,2026-12-23,3d6b0fb,acq_top,signoff-timing,1.131,,0.024,0,0,228206.4,19938,ECO splits clock nets spread over 250 um or far from their driver (40 nets 63 buffers) and repairs in a second round on a new extraction; on run 030's routed database every timing group passes clocks included; flat timing passes (skew 92-213 ps ss)
 038-top-signoff-clean,2026-12-23,be17e4a,acq_top,signoff,1.131,,0.024,0,0,228206.4,19938,make signoff from a clean checkout: SIGNOFF PASS on both levels (top 30 checks); own checks and flat timing pass (skew 92-213 ps ss); make release builds both levels' views; top utilization 45.01% (target 45%)
+039-bank-modes-spread,2026-12-23,df44f44,acq_bank,signoff,2.735,,0.095,0,0,108614.2,10194,bank on the func and shift SDCs at ss and ff with constants freed for port buffering and electrical repair; placement density 0.47 (0.52 trial: south quarter 27.8%); quarters 42.9-49.6% final; utilization 49.43%; SIGNOFF PASS (record renewed)
+040-top-floorplan-study,2026-12-23,df44f44,acq_top,global-route,0.955,,0.098,0,,206485.5,17874,three macro arrangements to global route: south_band 0.489 ns after repair; north_scores 0.955 ns (adopted); split_replays overflow 2119; figures in the record
+041-top-modes-north-scores,2026-12-23,648825b,acq_top,signoff,0.867,,0.050,0,0,230850.2,20965,top on the mode SDCs with north_scores and growth 1.45; first ECO failed clocks (port skew 1.03 ns) and electrical (clock split slew 1.29 ns); ECO moves long clock feeds up the tree with repeaters and buffers slow nets; SIGNOFF PASS 32 checks

@@ -8,73 +8,82 @@ one pair per cycle. It is built in sky130 (sky130_fd_sc_hd) for 80 MHz at ss, 1.
 L-shaped top level `acq_top` with four hardened channel banks `acq_bank`, six SRAMs, memory BIST and
 scan.
 
+## Status
+
+Both levels pass the whole sign-off command on the build of run 041, made from the flow of 121a778
+and signed off at 648825b: the channel bank with SIGNOFF PASS, and the top with SIGNOFF PASS over 32
+checks, among them the die-area goal, the committed views (`rebuilt`) and the project's own faults.
+The project's own checks pass on the same build, except flat timing's bank-boundary skew (below).
+Release 1.0 is not made yet: `signoff run --release` has not run on both levels, and no clean
+checkout has reproduced these figures with `make signoff` and `make release`. `signoff/pending` is
+empty.
+
+What changed since run 038 is the closure review of doc/design_review.rst (C1 to C9). Every stage
+now repairs and reports on the func, shift and bist SDCs themselves. The bank's cells spread over its
+whole core. A floorplan study (run 040) moved the score SRAMs to the north of the west leg. The
+post-route ECO moves long clock feeds up the tree instead of only delaying the early side. The bench
+kills seven more mutants, and hand-off notes and views for the chip team are in doc/handoff.rst and
+`views/`.
+
+What is open:
+
+- Flat timing across both levels passes setup and hold, but the bank-boundary skew is over its
+  250 ps budget at ss on every bank (320 to 555 ps, run 041; 92 to 213 ps in run 038). The top's
+  registers facing the banks now stand over a wider area, and the clock stage and the ECO balance
+  the bank pins with run 025's insertion delay (next item). Not mended in this stop.
+- The review's C4 is done only in part. No clock net comes out of detailed routing far round any
+  more, and the ECO's balance is a trim (three delay cells), but the tree is still balanced in three
+  places, and the ECO now also moves eight clock buffers to feeds higher in the tree (runs 040, 041).
+- The bank's port-register insertion delay in `flow/acq_top/setup.tcl` (2.38 ns at ss, 0.91 ns at
+  ff) is run 025's; run 041's bank measures 2.654 ns and 1.020 ns. The clock stage and the ECO
+  balance the bank pins with the older figure. Flat timing below shows what that costs.
+- Release 1.0 (issue 11): the `--release` run, the clean-checkout reproduction and the release notes.
+
 ![acq_bank routed layout](doc/images/acq_bank.png)
 
-*The routed channel bank, 345 x 691 um, metal layers (`scripts/layout_picture.py` on
-`build/acq_bank/6_final.gds` of run 025).*
+*The routed channel bank of run 041, 345 x 691 um, metal layers (`scripts/layout_picture.py` on
+`build/acq_bank/6_final.gds`).*
 
 ![acq_top routed layout](doc/images/acq_top.png)
 
-*The routed top of run 038, 3,179 x 2,391 um with the Viterbi decoder's notch at the northeast,
-metal layers (same script on its `6_final.gds`).*
+*The routed top of run 041, 3,181 x 2,394 um with the Viterbi decoder's notch at the northeast and
+the score SRAMs in the north of the west leg, metal layers (same script on its `6_final.gds`).*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the bank's integration notes in
-[doc/integration.rst](doc/integration.rst), and the plan's review in
+[doc/interface.rst](doc/interface.rst), the hand-off notes for chip integration in
+[doc/handoff.rst](doc/handoff.rst), the bank's integration notes in
+[doc/integration.rst](doc/integration.rst), and the plan's and the closure's review in
 [doc/design_review.rst](doc/design_review.rst). Runs are listed in [runs/runs.csv](runs/runs.csv)
 with a record of each run that decided something.
 
-## Status
+**RTL freeze.** The RTL is frozen at 76a661d, the last commit that changed `rtl/`. The bench changed
+after it for the surviving mutants (1f169c4) and for Icarus (de0acd6), and found no RTL bug. Any
+later RTL change needs a reason from a report, a review or a failing test.
 
-Both levels pass the whole sign-off command. The channel bank: SIGNOFF PASS (run 025, and again
-from a clean checkout in run 038 with the same figures). The top: SIGNOFF PASS, 30 checks, from a
-clean checkout (run 038, figures recorded in `runs/signoff.csv`). Flat timing across both levels
-passes (setup, hold, bank-boundary skew, SRAM read paths). `signoff/pending` is empty.
-
-What is not closed: the top's final utilization is 45.01% of its L core against the 45% target
-(the post-route ECO's clock split added about 1,000 um2 in run 038), so the outline's layout growth
-must be measured again and the outline grown to it; this stop did not do that. `make signoff` and
-`make release` ran end to end from a clean checkout (runs/038).
-
-**RTL freeze.** The RTL, bench and model are frozen at 76a661d, the last commit that changed
-`rtl/`, `tb/` or `model/`. No report since has called for an RTL change: the top's misses were in its
-clock tree and its routing. Any later RTL change needs a reason from a report, a review or a failing
-test. Coverage runs in every whole sign-off run of both levels (the `coverage` check) and passes.
-
-Figures of run 038 come from a clean checkout built with `make signoff` at be17e4a (flow of 42bc606;
-be17e4a adds only the top's row in `runs/signoff.csv`): both levels to GDS, the sign-off command on
-each, flat timing and the project's own checks from the same build. The two commits after it
-(bdfb3bd, 66118d0) change comments and share one helper in the ECO's clock split, with the split's
-results checked equal on run 038's database; they change the ECO stage's input hash, so the next
-`make` reruns the ECO and final stages of the top.
-
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (7 not applicable) | 025 at 4362d46; 038 at 42bc606, same figures |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (4 not applicable): slack, clocks (pin slew within 150 ps at tt), electrical, antenna, IR, DRC, LVS, record | 038 at be17e4a |
-| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +3.026 ns setup at ss, +0.094 ns hold at ff; top: +1.131 ns setup, +0.024 ns hold, every mode and corner (sign-off, extracted) | bank 025, 038; top 038 |
-| flat timing across the hierarchy | bank-boundary skew at most 250 ps | setup +1.159 ns, hold +0.024 ns, SRAM read paths met; skew 92 to 213 ps at ss, 47 to 91 ps at ff | 038 (sign-off outputs) |
-| placed slack at ss, within 5% of the period | at least -0.625 ns | bank +3.215 ns (flow SDC); top -1.161 ns with the flow SDC's free `test_mode` into the banks, +1.501 ns in func and bist on the previous outline | bank 008; top 026, 014 |
-| throughput | one pair per cycle per carrier | 1000 pairs per 1,000 cycles, lowest carrier | bench `test=workload`, sign-off 025 |
-| lock decision | within 256 cycles of a window's last symbol | 213 cycles | bench `test=workload`, sign-off 025 |
-| MBIST run | under 40,000 cycles | 10,297 cycles | bench `test=bist`, sign-off 025 |
-| cells, first synthesis | about 16,000 per bank and at the top | bank 9,122, top 14,301 without its banks | 025, 026 |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS | 041 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen and record not applicable) | 041 |
+| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +2.735 ns setup at ss, +0.095 ns hold at ff; top +0.867 ns setup at ss, +0.050 ns hold at ff, every mode (sign-off, extracted) | 041 |
+| placed slack at ss, within 5% of the period | at least -0.625 ns | bank func +4.272, shift +18.022 ns; top func +1.401, shift +8.250, bist +1.401 ns (`3_place.rpt`, mode SDCs) | 041 |
+| final slack in the flow's own report | | top func +0.852, shift +3.134, bist +0.968 ns setup at ss; hold +0.051 ns at ff | 041 (`6_final.rpt`) |
+| flat timing across the hierarchy | bank-boundary skew at most 250 ps | setup +0.826 ns, hold +0.050 ns, SRAM read paths met; skew over budget at ss: bank 0 +440 ps, bank 1 -320, bank 2 -555, bank 3 -385 (125 to 198 ps at ff). Open | 041 |
+| throughput | one pair per cycle per carrier | 1000 pairs per 1,000 cycles, lowest carrier | bench `test=workload`, sign-off 041 |
+| lock decision | within 256 cycles of a window's last symbol | 213 cycles | bench `test=workload`, sign-off 041 |
+| MBIST run | under 40,000 cycles | 10,297 cycles, also on the final netlist (`gatesim`) | bench `test=bist`, sign-off 041 |
+| cells, first synthesis | about 16,000 per bank and at the top | bank 9,122, top 15,294 without its banks | 041 |
 | hypothesis slots | 46 to 96, 92 planned | 92 | `rtl/acq_pkg.sv` |
-| utilization | 45% top, 50% bank | bank 49.04% final; top 45.01% final (open: over by 0.01 point), 44.27% placed | 025; 038; 026 (`make floorplan-check`) |
-| outline | L at 45% top, 50% bank | bank 345.46 x 690.92 um; top 3,179.06 x 2,390.88 um, notch 1,421.40 x 946.56 um | doc/spec.rst, Floorplan |
-| bank port-register spread | 100 ps | 13.8 ps at ss, 6.5 ps at ff | `scripts/bank_port_skew.tcl` on run 025 |
-| static IR drop | 2% top, 1% bank | bank 0.009%; top passes (the `ir` check) | 025; 038 |
-| power | | bank 12.03 mW; top 159.4 mW with each SRAM at its 10 mW estimate | 025; 038 |
-| scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` |
-| scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels (run 038); pass on the flat gate netlist | `make scan-sim-* SCAN_STAGE=6_final`, `make fourstate` |
-| mutants | 26 of 30, 14 of 20 in control | top 27/30 and 17/20, bank 27/30 and 15/20 | sign-off 033, 025 (both pass in 038) |
-| coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | sign-off 033, 025 (both pass in 038) |
-
-The top's clock is balanced in three places: the clock stage on placement parasitics, the routing
-stage on global routes, and the post-route ECO on its own extraction (after it routes again the nets
-that detailed routing took far round, and after it splits clock nets that span an SRAM). The ECO's
-balance is the one that sign-off sees; the earlier two can be misled by global routes that take a
-clock trunk far round (runs 030 and 035).
+| utilization | 45% top, 50% bank | bank 49.43%, top 44.986% of its L core, final layouts | 041 (floorplan check on the final databases) |
+| bank cell spread | every quarter of the core in use | quarters 42.9% to 49.6% cell density | 041 (floorplan check, item `spread`) |
+| outline | L at 45% top, 50% bank; die area at most 7,650,000 and 240,000 um2 | top 3,181.36 x 2,393.60 um (7,614,903 um2), notch 1,422.32 x 949.28 um; bank 345.46 x 690.92 um (238,685 um2) | 041 (`goals`) |
+| bank port-register spread | 100 ps | 14.3 ps at ss (mean 2.654 ns), 8.0 ps at ff (mean 1.020 ns) | 041 (`scripts/bank_port_skew.tcl`) |
+| static IR drop | 2% top, 1% bank | bank 0.0086%, top 0.568% | 041 |
+| power at tt | | bank 12.29 mW; top 160.87 mW with each SRAM at its 10 mW estimate | 041 |
+| scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` from 041 |
+| scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels: 20 chains in 2,294 shift cycles, the bank alone in 1,560; four-state pass | 041 |
+| mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, bank 29/30 and 16/20 | 041 (doc/mutants.rst) |
+| coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | 041 |
+| project faults | each fails a check | 4 of 4 caught, and 1 more at a release only | 041 (`faults`) |
 
 The bank's estimate of 16,000 cells was far above what its structure needs: twenty shared syndrome
 formers feed 92 counters, and the bank synthesizes to about 9,100 cells with all 92 slots, the most
@@ -84,27 +93,31 @@ it (doc/spec.rst, Floorplan).
 ## Building and testing
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and sky130A in `$PDK_ROOT`.
+read_slang, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, Python 3, GNU make, and sky130A
+in `$PDK_ROOT`. The floorplan study (`scripts/floorplan_study.sh`) and the placement pictures also
+need `xvfb-run`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, checks the generated constants, runs `signoff run --only
+It runs the model's tests, checks the generated constants, shows the worst-path excerpt failing on a
+bad report, runs the mutant equivalence proofs (`make formal`), runs `signoff run --only
 lock,design,bench,mutants` on both levels, builds the bank through placement and the top through
 placement, runs `signoff run --early` on both, and holds the placed levels to the floorplan and scan
 targets with `scripts/check_floorplan.tcl` (and shows that check failing on each bad input).
 
 The top's final stage reads a post-route ECO (`flow/eco.tcl`, database `build/acq_top/5_1_eco.odb`)
-that routes detoured nets again, balances the clock and splits wide clock nets on the routed top's
-own extraction, repairs slew, setup and hold, reroutes only the nets it changed, and then extracts
-and repairs once more.
+that routes detoured nets again, splits wide clock nets, moves long clock feeds up the tree and
+repeats them, balances the clock on the routed top's own extraction, repairs slew, setup and hold,
+reroutes only the nets it changed, and then extracts and repairs twice more.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each
 and then the project's own checks (`make own-checks`: chain maps, scan shift simulation, four-state
-simulation, flat timing, floorplan check, bank port-register spread). `make release` builds the
-hand-off views of both levels under `build/release/`: GDS, abstract LEF, Liberty at ss, tt and ff,
-netlist, SPEF and SDC.
+simulation, flat timing, floorplan check on the placed and the final layouts, bank port-register
+spread). `make release` builds the hand-off views of both levels under `build/release/`: GDS,
+abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC, and `make handoff-views` copies the
+readable ones into `views/` with the pin tables and the checksums of the rest.
 
 Other targets: `make final-acq_bank`, `make views-acq_bank`, `make place-acq_top`,
 `make scan-map-acq_bank`, `make scan-sim-acq_bank`, `make fourstate`. Make `build/` a link to a folder
