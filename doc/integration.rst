@@ -1,172 +1,193 @@
 Channel bank integration notes
 ==============================
 
-``acq_bank`` is hardened once and placed four times in ``acq_top``, every copy in R0, so one abstract
-and one set of timing views serve all four. ``make final-acq_bank`` writes the routed database,
-layout, netlist and parasitics, and ``make views-acq_bank`` writes the abstract and the timing views
-from them:
+``acq_bank`` is hardened once and placed four times in ``acq_top``. All four copies stand in R0 in
+one row along the south side of the west leg, so one abstract and one set of timing views serve every
+copy. The figures on this page come from run 041's final bank and its sign-off report (SIGNOFF PASS),
+unless the text names another source. Run 041's bank is the one that run 039 settled on, placed at a
+density of 0.47 and repaired on the func and shift SDCs.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - committed
+     - built by
    * - abstract
-     - ``build/acq_bank/views/acq_bank.lef``
-   * - timing, one corner a file
-     - ``build/acq_bank/views/acq_bank_<corner>.lib`` at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-   * - layout
-     - ``build/acq_bank/6_final.gds``
-   * - netlist and parasitics
-     - ``build/acq_bank/6_final.v``, ``build/acq_bank/6_final_<corner>.spef``
+     - ``views/acq_bank/acq_bank.lef``
+     - ``make views-acq_bank``, into ``build/acq_bank/views/``
+   * - timing, one file a corner
+     - ``views/acq_bank/acq_bank_<corner>.lib`` at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - ``make views-acq_bank``
+   * - constraints
+     - ``views/acq_bank/acq_bank_func.sdc``, ``acq_bank_shift.sdc``
+     - copies of ``constraints/``
+   * - chain map and pin table
+     - ``views/acq_bank/scan_map_acq_bank.txt``, ``pins_acq_bank.rst``
+     - ``scripts/scan_map.tcl``, ``scripts/pin_table.tcl``
+   * - layout, netlist, parasitics
+     - not committed: ``build/acq_bank/6_final.gds``, ``6_final.v``, ``6_final_<corner>.spef``
+     - ``make final-acq_bank``
 
 Each Liberty view is written in an OpenROAD session of its own, with that corner's library and the
-parasitics extracted at its RC (maximum at ss, nominal at tt, minimum at ff). We read the flow SDC
-without its ``set_driving_cell`` lines, because ``write_timing_model`` would otherwise add the delay
-of a modelled driver to every arc that starts at a port. The figures below come from the same
-database and parasitics.
+parasitics extracted at its RC (maximum at ss, nominal at tt, minimum at ff). The constraints that
+``flow/views.tcl`` reads leave out ``set_driving_cell``, because ``write_timing_model`` would otherwise
+add the delay of a modelled driver to every arc that starts at a port.
 
-Outline and pins
-----------------
+Outline and placements
+----------------------
 
-The die is 345.46 by 690.92 um (run 025), with the core inset 5.52 um at the sides and 5.46 um at the
-bottom and top. The strap positions, insertion delays and view figures further down were measured on the
-earlier outline of 319.24 by 638.48 um (run 013) and have not been measured again on this one, except
-the insertion to the 31 port registers: 2.377 ns at ss and 0.912 ns at ff (scripts/bank_port_skew.tcl
-on run 025's routed bank, spread 13.8 and 6.5 ps), which the top's clock tree takes from
-flow/acq_top/setup.tcl.
-Every signal pin is a 0.14 by 1.0 um met2 shape on the north edge, on a met2 track, so the top reaches
-them from the north. From west to east:
+The die is 345.46 by 690.92 um around a core of 334.42 by 680.00 um. Every signal pin is a 0.14 by
+1.00 um met2 shape on the north edge, on a met2 track, in data-flow order from west to east: symbols
+and control, clock and reset, the drain port, then scan. The table at the end of this page gives each
+pin's centre.
+
+The top places the four copies 40 um apart with their pinless sides flush with the core edge. The
+positions below are those of run 041's top floorplan, and they have not moved since run 038:
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - pins
-     - x (um)
-   * - symbols and control
-     - ``sym_valid``, ``sym_sign_i``, ``sym_sign_q``, ``ctl_restart``, ``ctl_rate_mask[4:0]``
-     - 8.90 to 62.26
-   * - clock and reset
-     - ``clk_core``, ``rst_core_n``
-     - 75.60, 82.50
-   * - drain port
-     - ``drain_req``, ``drain_valid``, ``drain_last``, ``drain_count[9:0]``, ``drain_hyp[6:0]``,
-       ``drain_pending``, ``drain_overrun``
-     - 95.84 to 236.60
-   * - scan
-     - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 249.94 to 310.20
+   * - instance
+     - orientation
+     - lower left (um)
+     - scan pins at the top
+   * - ``u_bank0``
+     - R0
+     - (10.12, 10.88)
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+   * - ``u_bank1``
+     - R0
+     - (395.58, 10.88)
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+   * - ``u_bank2``
+     - R0
+     - (781.04, 10.88)
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+   * - ``u_bank3``
+     - R0
+     - (1,166.50, 10.88)
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
 
-The abstract blocks met1 to met4 over the whole core, so nothing of the top may route across a bank
+Since every copy has the same orientation and the same height above the die edge, the abstract, the
+timing views and the supply crossings are the same for each. The abstract obstructs nwell to met4 over
+the core (x = 5.22 to 340.24 um, y = 5.20 to 690.92 um), so nothing of the top may route across a bank
 below met5. Each signal pin states the antenna gate and diffusion areas of the cells on its net inside
-the bank (for example ``ANTENNAGATEAREA 0.126`` on ``sym_valid``), so that the top's antenna check
-and repair count them.
+the bank (for example ``ANTENNAGATEAREA 0.8520`` on ``clk_core``), so that the top's antenna check and
+repair count them. The top's sign-off ``macros`` check of run 041 found the abstract, the timing
+views and the RTL to agree on every pin.
 
 Supply
 ------
 
-The bank's grid is met1 rails under the rows and met4 straps, 1.6 um wide and 27.6 um apart for each
-net, running from y = 5.2 to 631.28 um. ``VGND`` straps start at x = 18.52 um and ``VPWR`` straps
-at x = 32.32 um, 11 of each. These straps are the bank's supply pins in the abstract. The top joins
-them from its met5 straps, which run east and west across the banks, with a via4 array wherever a
-met5 strap crosses a met4 strap of its own net.
+The bank's grid is met1 rails under the rows and met4 straps, which are its supply pins in the
+abstract. There are 12 ``VGND`` and 12 ``VPWR`` straps, 1.6 um wide at 27.6 um pitch, running from
+y = 5.20 to 685.68 um. The first ``VGND`` strap starts at x = 18.52 um and the first ``VPWR`` strap at
+x = 32.32 um. The top's met5 straps run east and west across the banks at 54.4 um pitch for each net,
+and the top's grid puts a via4 array wherever a met5 strap crosses a met4 strap of its own net.
+
+Alone, fed over its own 12 strap shapes of each net, the bank drops 0.0085% on ``VPWR`` (0.153 mV)
+and 0.0086% on ``VGND`` (0.154 mV) at its workload power of 12.29 mW at tt, against its 1% share of the
+IR limit (sign-off ``ir`` and ``power``). Power was measured at tt only, as at the top.
 
 Clock
 -----
 
 The tree is built inside the bank from a ``clkbuf_16`` placed right at the ``clk_core`` pin, so the
-pin presents about 9 fF and the insertion delay hardly depends on the driver at the top. The seven
-clock gates (five slot groups, the snapshot chain, the history) are balanced against the ungated
+pin presents 9 fF and the insertion delay hardly depends on the driver at the top. The seven clock
+gates (five slot groups, the snapshot chain and the history) are balanced against the ungated
 registers by the tree builder.
 
-The insertion delay is the mean arrival of the clock's rising edge at the bank's 2,077 registers,
-measured from the pin:
+The insertion is measured from the pin to the rising edge at the registers, three ways:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ideal edge at the pin (ns)
-     - driven by a ``buf_2`` (ns)
-     - range over the registers (ns)
+     - all 2,077 registers, mean (ns)
+     - 31 port registers, mean and spread
+     - Liberty clock tree path, rise (ns)
    * - ss_100C_1v60
-     - 2.35
-     - 2.45
-     - 2.27 to 2.58
+     - 2.567
+     - 2.654 ns, 14.3 ps
+     - 2.252 to 2.584
    * - tt_025C_1v80
-     - 1.31
-     - 1.37
-     - 1.26 to 1.44
+     - 1.437
+     - 1.500 ns, 10.3 ps
+     - 1.258 to 1.459
    * - ff_n40C_1v95
-     - 0.88
-     - 0.92
-     - 0.85 to 0.97
+     - 0.967
+     - 1.020 ns, 8.0 ps
+     - 0.842 to 0.994
 
-The top drives each bank's clock pin early by this amount. The Liberty views carry it as the clock
-pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` (2.18 and 2.55 ns at ss, 0.83 and 0.97 ns at
-ff, with the 5% derates), and every arc at the pins already includes it.
+The first column is the sign-off ``clocks`` check's mean arrival. The second is
+``scripts/bank_port_skew.tcl``, which measures the registers right behind the symbol, control and
+drain ports on the routed database and fails above its 100 ps budget (review finding R11). Its shell
+line, which ``make own-checks`` runs, covers ss and ff. The three rows here come from its Tcl part, one
+OpenROAD session a corner, on run 041's bank. For example, at tt:
 
-Of the 250 ps of flat skew allowed between registers that talk across the boundary, 100 ps belong to
-the spread of the bank's port registers about their mean (review finding R11). These are the 31
-registers right behind the data ports (the symbol, control and drain ports). On the run 015 outline
-their mean arrival is 2.58 ns at ss and 0.99 ns at ff, with a spread of 12.8 and 6.0 ps.
-``scripts/bank_port_skew.tcl``
-measures them on the routed database and fails above its budget (100 ps, or the figure given as its
-argument):
+.. code-block:: text
+
+   BLOCK=acq_bank CORNER=tt_025C_1v80 BUDGET_PS=100 THREADS=2 openroad -no_init -no_splash -exit scripts/bank_port_skew.tcl
+
+The worst register is ``rate_mask[4]_reg`` at every corner. The third column is what the Liberty views
+carry as ``min_clock_tree_path`` and ``max_clock_tree_path``. The 31 port registers hang on six leaf
+buffers of the tree's ungated branch, which keeps their spread small.
+
+The top drives each bank's clock pin early by the port-register insertion that
+``flow/acq_top/setup.tcl`` gives as ``bank_port_insertion_ns``: 2.38 ns at ss and 0.91 ns at ff. Those
+figures were measured on run 025's bank and were not renewed for run 041's, whose port registers sit
+0.27 ns later at ss and 0.11 ns later at ff. Of the 250 ps of flat skew allowed between registers that
+talk across the boundary, 100 ps belong to the spread of the bank's port registers, so the difference
+counts against the rest. Flat timing of run 041 (``make flat-timing``) measures the worst pair of
+each bank, as launch minus capture:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - mean arrival (ns)
-     - spread about the mean (ps)
+     - ``u_bank0`` (ps)
+     - ``u_bank1`` (ps)
+     - ``u_bank2`` (ps)
+     - ``u_bank3`` (ps)
    * - ss_100C_1v60
-     - 2.366
-     - 5.1
+     - +439.8
+     - -320.0
+     - -554.9
+     - -385.1
    * - ff_n40C_1v95
-     - 0.907
-     - 2.6
+     - +170.4
+     - +124.8
+     - -197.6
+     - -146.1
 
-They stand in the top rows, next to their pins, and hang on two leaf buffers of the ungated branch of
-the tree, which is why the spread is so small. The reset reaches 1,139 registers, gated branches
-included, and those lie within 176 ps of the mean at ss, where sign-off allows 300 ps.
+The ss row is over the 250 ps budget on every bank, in every mode, and this is an open item. In
+every bank the bank's register sees the edge later than its partner in the top, in the same
+direction as the 0.27 ns that the stale insertion figure leaves at ss. Run 038 measured 92 to 213 ps
+at ss on run 038's bank. Setup (+0.826 ns worst), hold (+0.050 ns) and the SRAM paths pass in the
+same run.
 
 Port timing
 -----------
 
-The budgets are half the period on each side of the boundary: 6.25 ns of input and output delay,
-counted from the mean arrival at the bank's registers. The bank meets them with a worst functional
-setup slack of 3.06 ns at ss and a worst hold slack of 0.098 ns at ff (sign-off, extracted parasitics,
-5% derates).
+The budgets are half the period on each side of the boundary: 6.25 ns of input and output delay in
+the functional mode, counted from the mean arrival at the bank's registers, and 20 ns in scan shift.
+The reset comes from the top's synchronizer, so its release is timed against the same budget. The
+bank meets them with a worst setup slack of +2.735 ns at ss and a worst hold slack of +0.095 ns at ff
+(sign-off ``slack``, extracted parasitics, 5% derates). The worst setup path is the reset's recovery
+at ``g_slot[27].u_slot.count[6]_reg``, and the worst hold path ends at a scan input
+(``g_slot[35].u_slot.increment_reg/SCD``). All 1,138 registers on port paths, the reset's included,
+lie within 0.215 ns of the mean at ss (sign-off limit 0.3 ns).
 
-At the pins, relative to the clock edge at ``clk_core``, the views give:
+The Liberty views give setup and hold at every input pin, with the reset's recovery and removal as
+its setup and hold arcs, and clock-to-output at every output. Their data setup figures come out
+negative and their hold figures large, because the insertion delay is inside the view (at ss, for
+example, a rising ``sym_valid`` needs a setup of -1.068 ns and a hold of 1.152 ns). Once the top
+drives the pin early by that delay, they become ordinary register-to-register figures. The views
+leave out what the top's own tree adds between its registers and the bank's pin, so the flat timing
+script, not the views, has the last word on the boundary paths.
 
-.. list-table::
-   :header-rows: 1
+Pin table
+---------
 
-   * - corner
-     - data setup (ns)
-     - data hold (ns)
-     - reset recovery, removal (ns)
-     - clock to output at 10 fF (ns)
-   * - ss_100C_1v60
-     - -0.21
-     - 0.94
-     - -0.39, 2.13
-     - 3.20 to 3.43
-   * - tt_025C_1v80
-     - -0.30
-     - 0.62
-     - -0.26, 1.14
-     - 1.76 to 1.86
-   * - ff_n40C_1v95
-     - -0.25
-     - 0.42
-     - -0.17, 0.75
-     - 1.18 to 1.24
-
-The negative setup and the large hold and removal figures come from the insertion delay. Once the top
-drives the pin early by that delay, they become ordinary register-to-register figures. Note that the
-views leave out what the top's own tree adds between its registers and the bank's pin, so the flat
-timing script, not the views, has the last word on the boundary paths.
+.. include:: pins_acq_bank.rst

@@ -147,12 +147,12 @@ Flat timing (``build/flat_timing/summary.txt``) fails on the bank-boundary skew:
     shift  ss_100C_1v60  0.826  0.239   439.8  -320.0  -554.9  -385.1  17.986    19.274
 
 Setup, hold and the SRAM paths pass, but every bank's worst pair is over 250 ps at ss (run 038: 92
-to 213 ps). Bank 0's worst pair runs from its drain port register to the top's return pipe, late on
-the top side, and banks 1 to 3 have top registers that launch into them 320 to 555 ps after their
-port registers' edge. With the score engines spread over the wide channel, the top registers that
-face a bank stand farther apart and hang on different branches, and the clock stage and the ECO
-still balance the bank pins for run 025's insertion delay (2.38 ns at ss) where run 041's bank
-measures 2.654 ns. Not mended in this run.
+to 213 ps). The skew is the launch edge less the capture edge, so in all four banks the bank's port
+register sees its edge later than the top register that faces it: by 440 ps from bank 0's drain
+port to the top's return pipe, and by 320 to 555 ps from the top's symbol and lock pipes into banks
+1 to 3. The clock stage and the ECO still balance the bank pins for run 025's insertion delay (2.38
+ns at ss), where run 041's bank measures 2.654 ns, which accounts for about 0.27 ns of it; the rest
+is the spread of the facing top registers over the wider channel. Not mended in this run.
 
 Worst paths
 -----------

@@ -2,31 +2,31 @@ name,figure,value
 acq_bank,bench_lock_latency_cycles,213
 acq_bank,bench_mbist_cycles,10297
 acq_bank,bench_pairs_per_kcycle,1000
-acq_bank,cell_area_um2,107732
+acq_bank,cell_area_um2,108614
 acq_bank,core_area_um2,227406
 acq_bank,die_area_um2,238685
 acq_bank,excepted_endpoints,0
 acq_bank,exceptions,4
-acq_bank,hold_slack_ns,0.094382
+acq_bank,hold_slack_ns,0.094964
 acq_bank,period_ns,12.5
-acq_bank,power_mw,12.0287
-acq_bank,setup_slack_ns,3.02591
+acq_bank,power_mw,12.2909
+acq_bank,setup_slack_ns,2.73525
 acq_bank,synth_cells,9122
 acq_bank,timed_endpoints,10642
-acq_bank,wire_length_um,257992
+acq_bank,wire_length_um,288264
 acq_top,bench_lock_latency_cycles,213
 acq_top,bench_mbist_cycles,10297
 acq_top,bench_pairs_per_kcycle,1000
-acq_top,cell_area_um2,228206
-acq_top,core_area_um2,7.48362e+06
-acq_top,die_area_um2,7.60075e+06
-acq_top,excepted_endpoints,3662
+acq_top,cell_area_um2,230850
+acq_top,core_area_um2,7.49767e+06
+acq_top,die_area_um2,7.6149e+06
+acq_top,excepted_endpoints,3672
 acq_top,exceptions,22
-acq_top,hold_slack_ns,0.02424
+acq_top,hold_slack_ns,0.050292
 acq_top,max_delays_ns,12.5
 acq_top,period_ns,12.5
-acq_top,power_mw,159.437
-acq_top,setup_slack_ns,1.13064
-acq_top,synth_cells,14297
-acq_top,timed_endpoints,28692
-acq_top,wire_length_um,1.54414e+06
+acq_top,power_mw,160.866
+acq_top,setup_slack_ns,0.867351
+acq_top,synth_cells,15294
+acq_top,timed_endpoints,27600
+acq_top,wire_length_um,1.55099e+06

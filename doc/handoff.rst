@@ -1,0 +1,561 @@
+Quarteira-ACQ hand-off notes
+============================
+
+``acq_top`` is an L-shaped hard block for sky130 (sky130_fd_sc_hd) that runs at 80 MHz on
+``clk_core`` and 25 MHz on ``clk_ring``. It holds four hardened channel banks (``acq_bank``, see the
+integration notes), six SRAMs, one MBIST controller and four scan chains of its own. The chip places it
+with the Viterbi decoder in its northeast notch, feeds its met5 supply straps from the west and east
+die edges, and reaches its registers over the ring.
+
+Every figure on this page comes from run 041 unless the text names another run. Both levels of run
+041 are signed off. The bank's sign-off run gave SIGNOFF PASS, and the top's gave SIGNOFF PASS with 32
+checks passed (``frozen`` and ``record`` do not apply). The top's figures come from that run's report,
+on the final database whose layout, netlist and parasitics ``views/release.sha256`` lists, and from
+the views written from that database. The project's own checks pass on the same build, except that
+flat timing across both levels fails its bank-boundary skew budget (see Known limits).
+
+Views
+-----
+
+The views that can be read as text are committed under ``views/``. The layouts, netlists and
+parasitics are not committed, and ``views/release.sha256`` holds their checksums as run 041 built them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - committed
+     - made by
+   * - abstract
+     - ``views/acq_top/acq_top.lef``
+     - ``flow/views.tcl`` (``make views-acq_top``)
+   * - timing, one file a corner
+     - ``views/acq_top/acq_top_<corner>.lib`` at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - ``flow/views.tcl``
+   * - constraints by mode
+     - ``views/acq_top/acq_top_{func,shift,bist}.sdc``
+     - copies of ``constraints/``
+   * - scan chain map
+     - ``views/acq_top/scan_map_acq_top.txt``
+     - ``scripts/scan_map.tcl``
+   * - outline and pin table
+     - ``views/acq_top/pins_acq_top.rst``, also ``doc/pins_acq_top.rst``
+     - ``scripts/pin_table.tcl``
+   * - layout, netlist, parasitics
+     - not committed: ``build/release/acq_top/6_final.gds``, ``6_final.v``, ``6_final_<corner>.spef``
+     - ``make final-acq_top``
+
+The bank's views stand under ``views/acq_bank/`` in the same way. Every view is rebuilt from the
+checkout:
+
+.. code-block:: text
+
+   make signoff          both levels to GDS, the sign-off command on each, the project's own checks
+   make release          views of both levels under build/release/
+   make handoff-views    copies them into views/, writes the pin tables and views/release.sha256
+
+``make handoff-views HANDOFF_BUILD=folder`` reads another build folder (for example a kept copy of a
+signed-off build) instead of ``build``. Each LEF and Liberty file carries a first line from
+``flow/views.tcl`` that names its database, so a rebuilt view equals the committed one. The views now
+in ``views/`` were written by ``make handoff-views`` from run 041's final databases after the top's
+final ECO, and the top's sign-off ``rebuilt`` check found its committed abstract and Liberty views
+equal to the build's.
+
+Outline and pins
+----------------
+
+The die is the 3,181.36 x 2,393.60 um bounding box less a northeast notch of 1,422.32 x 949.28 um,
+so the notch's west edge stands at x = 1,759.04 um and its south edge at y = 1,444.32 um. Run 041's
+final database has no row, cell or supply shape in the notch. The pin table at the end of this page
+lists the six vertices, the six edges and every pin with its edge, layer, centre and size. It is
+written from the final database by ``scripts/pin_table.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer, shape
+     - span of the centres (um)
+   * - west
+     - ``sym<c>_i``, ``sym<c>_q``, ``sym<c>_valid``, carrier 0 lowest
+     - met3, 1.00 x 0.30 um
+     - y = 735.42 to 1,665.66
+   * - notch south
+     - ``vit<c>_*``, carriers 0 and 1 over the west replay column, 2 and 3 over the east one
+     - met2, 0.28 x 1.00 um
+     - x = 1,789.63 to 3,058.77
+   * - south
+     - clocks, resets, ``test_mode``, scan, ring, ``lock<c>_*``, from west to east
+     - met2, 0.28 x 1.00 um
+     - x = 1,540.31 to 3,153.07
+   * - west and east
+     - ``VDD``, ``VSS`` at the met5 strap ends
+     - met5, 3.20 x 3.20 um
+     - see Power
+
+The floorplan spreads the 36 symbol pins from 20 um above the banks' north edge up to the middle of
+the score SRAMs, so they moved north with the score SRAMs and now stand about 26.5 um apart. The
+north edge, the notch's west edge and the east edge carry no signal pin. Signals inside the block use
+met1 to met4, and met5 carries only the supply.
+
+The abstract is a rectangle of the bounding box (``SIZE 3181.36 BY 2393.6``), because LEF describes a
+block as a rectangle. Its obstructions, nwell to met5, cover the L alone, as two rectangles on each
+layer: the south band (x = 0 to 3,181.36 um, y = 0 to 1,444.32 um) and the west leg above it (x = 0 to
+1,759.04 um, y = 1,444.32 to 2,393.60 um). ``write_abstract_lef -bloat_occupied_layers`` obstructs
+the whole box, and ``flow/views.tcl`` replaces that box with the outline's rectangles, so the notch
+carries no obstruction (see Known limits).
+
+Port budgets
+------------
+
+Budgets are the specification's and count from the mean arrival of the port's clock at the block's
+own registers, not from the clock pin. The SDCs express this with ``at_mean_arrival``, which takes the
+reference pin of the register nearest that mean. Minimum delays are 0 ns on every port, and every
+input is driven by a ``sky130_fd_sc_hd__buf_2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - func, bist (ns)
+     - shift (ns)
+     - load
+   * - ``sym<c>_i``, ``sym<c>_q``, ``sym<c>_valid``
+     - in
+     - ``clk_core``
+     - 5.6
+     - 5.6
+     -
+   * - ``vit<c>_ready``
+     - in
+     - ``clk_core``
+     - 4.4
+     - 4.4
+     -
+   * - ``vit<c>_x``, ``vit<c>_y``, ``vit<c>_x_erase``, ``vit<c>_y_erase``, ``vit<c>_valid``
+     - out
+     - ``clk_core``
+     - 4.4
+     - 4.4
+     - 10 fF
+   * - ``lock<c>_hyp``, ``lock<c>_locked``
+     - out
+     - ``clk_core``
+     - 6.25
+     - 6.25
+     - 20 fF
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - ``clk_ring``
+     - 18.0
+     - 18.0
+     -
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - ``clk_ring``
+     - 18.0
+     - 18.0
+     - 20 fF
+   * - ``scan_in`` but bit 3, ``scan_en``, ``test_mode``
+     - in
+     - ``clk_core``
+     - 6.25
+     - 10.0
+     -
+   * - ``scan_in[3]``
+     - in
+     - ``clk_ring``
+     - 6.25
+     - 10.0
+     -
+   * - ``scan_out``
+     - out
+     - ``clk_core``
+     - 6.25
+     - 10.0
+     - 20 fF
+   * - ``rst_core_n``, ``rst_ring_n``
+     - in
+     - asynchronous
+     - 12.5 maximum delay, no hold check
+     - same
+     -
+
+In scan shift the functional ports keep their functional budgets against the 40 ns shift clock. The
+ring node's flops start top chain 3, so ``scan_in[3]`` is timed against ``clk_ring``.
+
+The mean arrivals that the budgets count from, in the functional mode at the sign-off corners (run 041):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``clk_core``
+     - 5.204
+     - 2.903
+     - 1.934
+   * - ``clk_ring``
+     - 5.067
+     - 2.952
+     - 1.957
+
+In shift and bist the ``clk_core`` mean is up to 5 ps later (5.209 ns at ss). For example, a symbol
+input may arrive at its pin up to about 5.204 + 5.6 = 10.80 ns after the rising edge at the
+``clk_core`` pin at ss, provided the chip's own registers see the edge when ours do. A chip tree that
+reaches the neighbour's registers earlier or later shifts the budget by that difference. The
+sign-off limit for the port registers is 0.5 ns about the mean in func and bist. All 123 core port
+registers lie within 0.301 ns of the mean at ss, the farthest being ``vit2_valid_reg`` at 5.505 ns.
+The 19 ring port registers lie within 0.034 ns.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``clk_core``
+     - 12.5 ns in func and bist, 40 ns in scan shift
+     - every core register, the four banks' clock pins and the six SRAMs
+   * - ``clk_ring``
+     - 40 ns, asynchronous to ``clk_core``
+     - the ring node and its synchronizers only
+
+Both clocks have 300 ps setup and 50 ps hold uncertainty. In scan shift the tester drives both pins with
+one 40 ns waveform. The Liberty views give the insertion as each clock pin's clock tree path (run 041):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``clk_core``, rise, min to max
+     - 4.59 to 6.02
+     - 2.55 to 3.39
+     - 1.68 to 2.24
+   * - ``clk_ring``, rise, min to max
+     - 4.95 to 4.99
+     - 2.88 to 2.91
+     - 1.91 to 1.93
+
+Each bank's clock pin is driven early by the figure that ``flow/acq_top/setup.tcl`` gives for the
+bank's insertion to its port registers (2.38 ns at ss, 0.91 ns at ff), so that the banks' registers
+line up with the top's. Those figures were measured on run 025's bank. Run 041's bank measures 2.654
+and 1.020 ns (integration notes, section Clock), so its port registers see the edge about 0.27 ns
+later than intended at ss. Flat timing of run 041 finds the bank-boundary skew over its budget at ss
+(see Known limits). Clock pin slew is at most 132.7 ps at tt (limit 150 ps).
+
+``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released through ``acq_reset_sync``
+(a two-flop ``acq_sync`` that resets to 0) in their own domain. The banks take the synchronized core
+reset. With ``test_mode`` at 1 each reset comes straight from its pin. What each reset does alone is
+given in the specification, section Resets.
+
+The crossings are those of the sign-off configuration. The sign-off ``crossings`` check of run 041
+found all 48 crossing paths under one of them, with none unlisted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - ``rst_core_n`` pin
+     - ``u_core_reset_sync.u_sync``
+     - reset, released through its two-flop synchronizer
+   * - ``rst_ring_n`` pin
+     - ``u_ring_reset_sync.u_sync``
+     - reset, released through its two-flop synchronizer
+   * - ``u_ring_node.request_q_reg`` (ring)
+     - ``u_regfile.u_request_sync`` (core)
+     - request of the four-phase handshake, two-flop ``acq_sync`` resetting to 1
+   * - ``u_regfile.core_ack_q_reg`` (core)
+     - ``u_ring_node.u_ack_sync`` (ring)
+     - acknowledge of the handshake, two-flop ``acq_sync`` resetting to 1
+   * - ``u_ring_node.ring_write_reg``, ``ring_address``, ``ring_write_data``
+     - ``u_regfile.write_q_reg``, ``address_q``, ``write_data_q``
+     - qualified: loaded before the request rises and held until the acknowledge falls
+   * - ``u_regfile.core_read_data_q``, ``core_status_q``
+     - ``u_ring_node.result_data_q``, ``result_unknown_reg``
+     - qualified: stable while the acknowledge is high, taken on the synchronized acknowledge
+
+Both directions are bounded by ``set_max_delay 12.5 -ignore_clock_latency``, one core period, with no
+hold check. The synchronizer flops reset to 1, so each side takes the other as busy after its own reset
+until it has seen the other's signal low.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - role
+   * - met1
+     - 0.48 um rails along the rows
+     - standard cells
+   * - met4
+     - 1.6 um straps, 27.14 um pitch, north to south
+     - joins the rails to met5
+   * - met5
+     - 3.2 um straps, 54.4 um pitch for each net, east to west over the banks and SRAMs
+     - main grid, fed at the die edges
+
+The chip must feed every met5 strap end that is a pin. There are 43 ``VDD`` and 44 ``VSS`` pins on the
+west edge (y = 38.08 to 2,377.28 um) and 26 of each on the east edge below the notch (up to y =
+1,425.28 um). Straps above the notch stop at the core edge beside it and are fed from the west alone.
+The pin table also lists each strap's own 1.6 um wide end, which lies inside its 3.2 um pin.
+The banks' met4 straps and the SRAMs' met4 ring stripes are joined to every met5 strap that crosses
+them.
+
+The sign-off IR check took ideal supplies at those 69 ``VDD`` and 70 ``VSS`` points and the workload's
+power at tt. The worst static drop is 0.565% on ``VDD`` and 0.568% on ``VSS`` (10.2 mV each), both at
+replay SRAM 0, against the top's 2% share of the specification's 3% (run 041). The bank has the
+other 1% and drops 0.0086% (run 041).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top cells (mW)
+     - four banks (mW)
+     - six SRAMs (mW)
+     - total (mW)
+   * - tt_025C_1v80
+     - 27.8
+     - 49.2
+     - 83.9
+     - 160.9
+   * - ss_100C_1v60
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - ff_n40C_1v95
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+
+The tt row is the sign-off ``power`` check of run 041 on the final netlist with
+extracted parasitics, with the activity of the bench's ``test=workload`` run in the functional mode.
+Each bank counts with the 12.29 mW of its own run. Each SRAM stands at the 10 mW estimate, which
+sign-off adds to what the SRAM's typical Liberty gives on the workload (4.44 mW for a 512-word macro,
+3.08 mW for a 256-word one), so the SRAM column and the IR drop are estimates. Sign-off measures power
+at tt only, and no run measured it at ss or ff.
+
+Scan
+----
+
+Scan test runs with ``test_mode`` at 1, which takes both resets straight from their pins and holds
+the SRAM chip selects off. ``scan_en`` at 1 shifts, and at 0 the flops capture. Every clock gate has its
+test enable on ``scan_en``, so every register shifts. The tester drives ``clk_core`` and ``clk_ring``
+with the same 40 ns waveform and holds both resets high while shifting. In functional use ``scan_en``,
+``test_mode`` and ``scan_in`` are held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - chains
+     - flops
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - top chains 0 to 3
+     - 887 each, 3,548 in all
+   * - ``scan_in[4c+7:4c+4]``, ``scan_out[4c+7:4c+4]``
+     - bank c chains 0 to 3
+     - 519, 519, 519 and 520 in every bank
+
+The top's pins are wired to the banks' scan ports and add no flop to the bank chains. Top chain 3
+takes the 95 ring-domain flops of the ring node first, then a lockup latch (``scan_lockup_0``, a
+``sky130_fd_sc_hd__dlxtn_1`` that is open while ``clk_ring`` is low), then 792 core flops. No chain ends
+on a synchronizer's first stage. ``views/acq_top/scan_map_acq_top.txt`` gives every chain's shift
+order, flop by flop, with its clock. A load or unload takes 887 shift cycles, the longest chain.
+
+MBIST
+-----
+
+One controller tests all six SRAMs at 80 MHz with March C-, twice: reads on port 0 in the first pass
+and on port 1 in the second, writes on port 0 in both. The SRAMs are numbered as in the interface
+page's BIST map (0 to 3 the replay SRAMs, 4 and 5 the score SRAMs). A run is started and read over the
+ring, with frames addressed to node 0x51:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - frame
+     - what it does
+   * - 1
+     - write ``COMMAND`` (0x05) = 0x0000_0100
+     - starts the run, holds every carrier, and sets ``BIST_STATUS`` to 0x1 (running)
+   * - 2
+     - read ``BIST_STATUS`` (0x06) until bit 1 is set
+     - bit 1 is done, bit 2 means that some macro failed
+   * - 3
+     - read ``BIST_CYCLES`` (0x07)
+     - core cycles from the start to done
+   * - 4
+     - read ``BIST_RESULT<m>`` (0x20 to 0x25)
+     - bit 31 failed, bit 16 the port of the first failure, bits 8:0 the first failing address
+
+The write frame of step 1 is the 20 bytes ``01 51 05 00 01 00 00``, eight gap bytes and five more, and
+the node answers with 0x01 in byte 19. A run takes 10,297 core cycles, which is 32 cycles for SRAM
+traffic to end, 2 x 10 x 512 march operations, and 24 cycles for the last compares and the release.
+That is 129 us at 80 MHz, about 3,220 ring cycles or 161 frames, so a tester that polls every frame
+sees done after about 160 reads. While it runs, ``CARRIER_STATUS<c>`` shows bit 4 (held),
+``vit<c>_valid`` and ``lock<c>_locked`` stay low, and every carrier restarts its search when BIST ends.
+
+A clean run ends with ``BIST_STATUS`` = 0x2 and every ``BIST_RESULT<m>`` at 0. The bench's faulted run
+plants two stuck-at-1 bits in all six macros: bit 7 of address 100, which both ports read, and bit 2
+of address 96, which only port 1 reads. The port 0 pass runs first and finds address 100, and the
+later port 1 failure at address 96 must leave that result alone. The run therefore ends with
+``BIST_STATUS`` = 0x6 and ``BIST_RESULT<m>`` = 0x8000_0064 for every m: found on port 0, first at
+address 100. A controller that took the port 1 failure as its first would report address 96 instead
+(see Mutant survivors, survivor 98).
+
+BIST and scan on the final netlists
+-----------------------------------
+
+The bench's ``test=bist`` run starts BIST over the ring in mid-traffic, checks the status while it
+runs, reads ``BIST_CYCLES`` and every ``BIST_RESULT<m>``, and checks that the carriers lock again. Its
+second form, ``+sram_fault=u_collar:100:7 +sram_read_fault=u_collar:96:2``, plants the two stuck-at-1
+bits in the SRAM models and expects the failing status and results above. The sign-off ``gatesim``
+check runs the whole bench, both forms included, on the synthesized and the final netlist from three
+random starts and from all ones, with cells and no delays. At the top the banks stay RTL, and the
+bank's own run puts the bank's netlist in all four places with the rest of the top as RTL. Scan shift
+is left to ``scripts/scan_shift_sim.sh``, because ``gatesim`` holds ``scan_en`` and ``test_mode`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - netlist
+     - check or script
+     - result (run 041)
+   * - ``test=bist``, and with the planted faults
+     - RTL
+     - sign-off ``bench`` of both levels
+     - pass, 10,297 cycles, faults read back
+   * - the same two runs
+     - top, synthesized and final (banks as RTL)
+     - sign-off ``gatesim`` of ``acq_top``
+     - pass from every start
+   * - the same two runs
+     - bank, synthesized and final, in all four places (top as RTL)
+     - sign-off ``gatesim`` of ``acq_bank``
+     - pass from every start
+   * - shift through all 20 chains (4 top, 4 in each bank)
+     - top and bank final netlists together, from their final databases
+     - ``scripts/scan_shift_sim.sh`` in the sign-off ``faults`` check's clean run
+     - SCAN PASS, 2,294 shift cycles, no wrong bit
+   * - shift through the bank's 4 chains
+     - bank final
+     - ``make scan-sim-acq_bank SCAN_STAGE=6_final``
+     - SCAN PASS, 1,560 shift cycles, no wrong bit
+
+Each shift simulation loads zeros, a marker and 512 random bits into every chain at 40 ns and checks
+that the marker comes out after exactly the chain's length.
+
+Known limits
+------------
+
+- Flat timing of run 041 across both levels passes setup (+0.826 ns worst, shift at ss), hold
+  (+0.050 ns at ff) and the SRAM paths, but it fails the 250 ps bank-boundary skew budget at ss in
+  every mode. The worst pairs measure +439.8 ps (bank 0), -320.0 ps (bank 1), -554.9 ps (bank 2) and
+  -385.1 ps (bank 3), as launch minus capture, so in every bank the bank's register sees the edge
+  later than its partner in the top. At ff the four lie between 124.8 and 197.6 ps in magnitude and
+  pass. This is an open item. The top's clock stage and ECO still balance the bank pins with run
+  025's bank insertion delay (2.38 ns at ss, 0.91 ns at ff), while run 041's bank measures 2.654 and
+  1.020 ns.
+- The SRAMs have typical (TT, 1.8 V, 25 C) models only, and every corner reads them. Their cells
+  are derated by 10% early and late instead of 5%, so slack on SRAM paths, their power and the IR
+  drop near them are estimates.
+- The abstract's obstructions leave the notch free, but its ``SIZE`` is still the bounding box. A
+  chip floorplan that keeps other cells out of a block's box must be told to let the decoder into
+  the notch.
+- The SDCs source the sign-off tool's ``at_mean_arrival``. Without that tool, give each budget as
+  ``-clock clk_core`` (or ``clk_ring``) plus the mean arrival above, one SDC for each corner.
+- Power was measured at tt only.
+- The outline is sized for a layout growth of 1.45. Run 041's final top came out at 44.986% of its
+  6,147,491 um2 L core (floorplan check on the final layout, target 45%), which leaves almost no room
+  for growth.
+- No run simulated the bench with both levels' final netlists together, and no run used cell delays
+  (SDF). The scan shift simulation is the only one on both final netlists.
+- Only scan shift is simulated. No capture patterns were generated and no fault coverage was measured.
+- The planted SRAM faults sit in all six macros at once, and the port 0 result hides the port-1-only
+  fault, so no run reports a first failure on port 1 (``BIST_RESULT`` bit 16). Since all six results
+  are alike, a mix-up of ``BIST_RESULT<m>`` between macros would go unseen.
+
+Figures and the runs that checked them
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (run 041)
+     - checked by
+   * - sign-off of the top
+     - SIGNOFF PASS, 32 checks
+     - ``signoff run signoff/acq_top.toml``
+   * - setup slack, worst mode and corner
+     - +0.867 ns (func, ss)
+     - sign-off ``slack``, extracted parasitics, 5% derates
+   * - hold slack, worst mode and corner
+     - +0.050 ns (every mode, ff)
+     - sign-off ``slack``
+   * - flat setup and hold across both levels
+     - +0.826 ns (shift, ss) and +0.050 ns (ff)
+     - ``make flat-timing``
+   * - bank-boundary skew (budget 250 ps)
+     - +439.8, -320.0, -554.9 and -385.1 ps at ss for banks 0 to 3 (fail), 124.8 to 197.6 ps in
+       magnitude at ff (pass)
+     - ``make flat-timing``
+   * - port registers about their mean arrival at ss
+     - 0.301 ns (core, limit 0.5 ns), 0.034 ns (ring)
+     - sign-off ``clocks``
+   * - slew at ss
+     - 0.697 ns worst (limit 1 ns)
+     - sign-off ``electrical``
+   * - static IR drop
+     - 0.568%
+     - sign-off ``ir``
+   * - power at tt
+     - 160.9 mW
+     - sign-off ``power``
+   * - utilization of the L core
+     - 44.986% (target 45%)
+     - floorplan check on the final layout
+   * - MBIST run
+     - 10,297 cycles
+     - sign-off ``bench`` and ``gatesim``
+   * - scan chains
+     - 4 x 887 at the top, 519 to 520 in the banks
+     - ``scripts/scan_map.tcl``, scan shift simulation
+   * - DRC, LVS, antennas
+     - 0 violations
+     - sign-off ``drc``, ``lvs``, ``antenna``
+   * - outline and pins
+     - pin table below
+     - ``scripts/pin_table.tcl`` on run 041's final database
+
+No run measured power at ss or ff, simulated with cell delays, ran capture patterns, or checked the
+abstract against a chip floorplan with the decoder in the notch.
+
+Pin table
+---------
+
+.. include:: pins_acq_top.rst

@@ -28,9 +28,10 @@ kills seven more mutants, and hand-off notes and views for the chip team are in 
 What is open:
 
 - Flat timing across both levels passes setup and hold, but the bank-boundary skew is over its
-  250 ps budget at ss on every bank (320 to 555 ps, run 041; 92 to 213 ps in run 038). The top's
-  registers facing the banks now stand over a wider area, and the clock stage and the ECO balance
-  the bank pins with run 025's insertion delay (next item). Not mended in this stop.
+  250 ps budget at ss on every bank (320 to 555 ps, run 041; 92 to 213 ps in run 038). In each bank
+  the port registers see their edge after the top registers facing them. About 0.27 ns of that is
+  the stale insertion delay of the next item, and the rest is the spread of the facing top
+  registers over the wider channel. Not mended in this stop.
 - The review's C4 is done only in part. No clock net comes out of detailed routing far round any
   more, and the ECO's balance is a trim (three delay cells), but the tree is still balanced in three
   places, and the ECO now also moves eight clock buffers to feeds higher in the tree (runs 040, 041).
