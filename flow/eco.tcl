@@ -111,14 +111,6 @@ proc route_eco {} {
   }
 }
 
-# Detoured nets routed again
-# Detailed routing met a crowded strip above the banks and took some nets
-# far round it: one trunk net of the register tree ran 2,702 um for 394 um
-# of pin spread, down a channel between banks, along the die's bottom edge
-# and up the next channel, and brought half the registers 0.6 ns late (run
-# 030). Routed again once everything else stands, with fresh global routes,
-# it took 480 um. Every net whose wire is more than twice its pins' spread
-# plus 150 um loses its wire and is routed again here, before extraction.
 # Nets that repair_design leaves over the slew limit
 # On a two-pin net that routing took round it neither resized the largest
 # driver nor buffered (run 041: an o21ai_4 at 1.014 ns into a buffer 145 um
@@ -172,6 +164,14 @@ proc buffer_slow_nets {} {
   puts "ECO: [llength $nets] nets over the slew limit buffered"
 }
 
+# Detoured nets routed again
+# Detailed routing met a crowded strip above the banks and took some nets
+# far round it: one trunk net of the register tree ran 2,702 um for 394 um
+# of pin spread, down a channel between banks, along the die's bottom edge
+# and up the next channel, and brought half the registers 0.6 ns late (run
+# 030). Routed again once everything else stands, with fresh global routes,
+# it took 480 um. Every net whose wire is more than twice its pins' spread
+# plus 150 um loses its wire and is routed again here, before extraction.
 proc wire_length {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire

@@ -226,14 +226,16 @@ proc repeat_split_feeds {reach} {
 # buffer 1,577 um to the southwest and reached its registers 1 ns after the
 # tree's mean at ss, a port register among them. A split or leaf buffer whose
 # feed is longer than 1.3 times the reach moves to the buffer above in the
-# tree whose output gives its registers the arrival nearest the target,
-# reckoned from the feed's length and the group's own delay below it. The
+# tree whose output gives its registers the arrival nearest the free
+# registers' mean, reckoned from the feed's length and the group's own delay
+# below it. The
 # feed is reckoned at 0.65 ps per um at ss, as that feed of run 041 took
 # 1.0 ns with repeaters, since a net that insert_buffer makes carries no
 # extracted parasitics until the next extraction.
-proc rehang_late_splits {reach target} {
+proc rehang_late_splits {reach free_registers} {
   global slow_corner
   update_arrivals
+  set target [dict get [mean_arrival $free_registers] $slow_corner]
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "clock_split*" [$inst getName]] && ![string match "clkbuf_leaf_*" [$inst getName]]} {

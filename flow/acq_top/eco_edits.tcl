@@ -92,8 +92,7 @@ proc clock_figures {label channel} {
 set split_limit 250.0
 lassign [split_spread_nets [[$tree_root getFirstOutput] getNet] $split_limit] split_nets split_buffers
 set far_buffers [feed_far_gates $split_limit]
-update_arrivals
-set rehung [rehang_late_splits 500.0 [dict get [mean_arrival $free_registers] $slow_corner]]
+set rehung [rehang_late_splits 500.0 $free_registers]
 set repeaters [repeat_split_feeds 500.0]
 puts "ECO: $split_nets clock nets split with $split_buffers buffers, $far_buffers buffers beside far gates, $rehung split buffers fed from higher in the tree, $repeaters repeaters on their feeds"
 
