@@ -119,7 +119,10 @@ The ECO that landed made these clock edits: 30 nets split with 54 buffers, 8 spl
 moved to feeds higher in the tree, 17 repeaters, and 3 delay cells at bank pins; it buffered one
 slow signal net and ran three rounds. It ran in a copy of the checkout at 121a778 with the same
 inputs and 8 threads, and its outputs were put into this build with the hash stamps that ``make``
-writes for those inputs; ``make final-acq_top`` then found the stage up to date.
+writes for those inputs; ``make final-acq_top`` then found the stage up to date. After 283b2b1,
+which moved a procedure in ``flow/eco.tcl`` and an arrival update in the clock re-hang, ``make
+final-acq_top`` ran the ECO again in the build itself: its ``5_1_eco.odb`` had the same sha256
+(c6873721...) as before, so the final stage, the views and the sign-off results stand.
 
 Sign-off
 --------

@@ -11,7 +11,8 @@ scan.
 ## Status
 
 Both levels pass the whole sign-off command on the build of run 041, made from the flow of 121a778
-and signed off at 648825b: the channel bank with SIGNOFF PASS, and the top with SIGNOFF PASS over 32
+and signed off at 648825b (283b2b1 only reorders the ECO's code, and `make` ran its ECO again to a
+byte-identical database): the channel bank with SIGNOFF PASS, and the top with SIGNOFF PASS over 32
 checks, among them the die-area goal, the committed views (`rebuilt`) and the project's own faults.
 The project's own checks pass on the same build, except flat timing's bank-boundary skew (below).
 Release 1.0 is not made yet: `signoff run --release` has not run on both levels, and no clean
