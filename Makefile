@@ -68,10 +68,12 @@ formal:
 
 ci: model-test taps-check path-excerpt-bad formal signoff-quick place-acq_bank signoff-early floorplan-check floorplan-check-bad
 
-# Whole sign-off from a clean checkout: both levels to GDS, the command on each, then our own checks
+# Whole sign-off from a clean checkout: both levels to GDS, the command on each, then our own checks.
+# SIGNOFF_FLAGS=--release applies the release bars (the release-only fault runs, nothing may be open).
+SIGNOFF_FLAGS ?=
 signoff: final-acq_bank views-acq_bank final-acq_top views-acq_top
-	signoff run signoff/acq_bank.toml -j $(JOBS) --out build/signoff/acq_bank
-	signoff run signoff/acq_top.toml -j $(JOBS) --out build/signoff/acq_top
+	signoff run signoff/acq_bank.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/acq_bank
+	signoff run signoff/acq_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/acq_top
 	$(MAKE) own-checks SCAN_STAGE=6_final
 
 own-checks:
@@ -79,14 +81,17 @@ own-checks:
 	$(MAKE) fourstate flat-timing floorplan-check floorplan-check-final
 	sh scripts/bank_port_skew.tcl
 
-# Hand-off views of both levels: GDS, abstract, Liberty, netlist, parasitics and constraints
+# Hand-off views of both levels: GDS, abstract, Liberty, netlist, parasitics and constraints, and
+# the chain maps, written from the final databases (a map in doc/ is only as new as the last own-checks)
 RELEASE_LEVELS := acq_bank acq_top
 
 release: $(foreach level,$(RELEASE_LEVELS),views-$(level))
 	for level in $(RELEASE_LEVELS); do \
 	  mkdir -p build/release/$$level; \
 	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final_*.spef build/$$level/views/* build/release/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc doc/scan_map_$$level.txt build/release/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc build/release/$$level/; \
+	  SCAN_DB=build/$$level/6_final.odb SCAN_MAP=build/release/$$level/scan_map_$$level.txt \
+	    openroad -no_init -no_splash -exit scripts/scan_map.tcl || exit 1; \
 	done
 	cp constraints/acq_top_bist.sdc build/release/acq_top/
 

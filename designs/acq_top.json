@@ -75,7 +75,7 @@
       "+test=restart",
       "+test=follow",
       "+test=bist",
-      "+test=bist +sram_fault=u_collar:100:7 +sram_read_fault=u_collar:96:2",
+      "+test=bist +sram_fault=u_replay:100:7 +sram_read_fault=u_collar:96:2",
       "+test=ring +seed=3",
       "+test=backlog",
       "+test=resets +seed=1",

@@ -158,11 +158,15 @@ test that shows it.
        far round, and the banks' pins stand at most 0.188 ns early before the ECO (0.451 ns in run
        038). The ECO still splits wide clock nets and now moves long feeds up the tree, because the
        tree builder hangs some leaf groups on buffers far away. The routing stage's own balance on
-       global routes stays, and the clock stage still balances the bank pins with run 025's
-       insertion delay.
+       global routes stays. From run 042 the clock stage balances the bank pins with the bank's
+       insertion as the top's timer sees it (2.58 ns at ss, 0.99 ns at ff, which flat timing checks
+       on every run; run 025's 2.38 and 0.91 ns before), and the ECO trims the top registers that
+       talk to each bank to within 100 ps of the bank's port registers (54 delay cells), which the
+       tree's balance to their mean could not do.
      - run 040 (3 and 4 clock nets over twice their spread at global route); run 041: 0 of the ECO's
        16 rerouted nets are clock nets (5 of 37 in run 038), 3 delay cells (4), 30 nets split with
-       54 buffers (40 with 63), 8 buffers moved up the tree, 17 repeaters
+       54 buffers (40 with 63), 8 buffers moved up the tree, 17 repeaters; run 042: the same split
+       and re-hang, 18 repeaters, 3 delay cells, 54 trim cells, flat timing item ``insertion``
    * - C5
      - The floorplan check added the tap share on top of the utilization target and passed a core
        over 45% or 50%.

@@ -7,18 +7,19 @@ integration notes), six SRAMs, one MBIST controller and four scan chains of its 
 with the Viterbi decoder in its northeast notch, feeds its met5 supply straps from the west and east
 die edges, and reaches its registers over the ring.
 
-Every figure on this page comes from run 041 unless the text names another run. Both levels of run
-041 are signed off. The bank's sign-off run gave SIGNOFF PASS, and the top's gave SIGNOFF PASS with 32
-checks passed (``frozen`` and ``record`` do not apply). The top's figures come from that run's report,
-on the final database whose layout, netlist and parasitics ``views/release.sha256`` lists, and from
-the views written from that database. The project's own checks pass on the same build, except that
-flat timing across both levels fails its bank-boundary skew budget (see Known limits).
+Every figure on this page comes from run 042 (release 1.0) unless the text names another run; the
+bank is run 039's, unchanged since. Both levels are signed off: the bank's sign-off run gave SIGNOFF
+PASS (30 checks, with the release bars), and the top's gave SIGNOFF PASS with 32 checks passed
+(``frozen`` and ``record`` do not apply). The top's figures come from that run's report, on the final
+database whose layout, netlist and parasitics ``views/release.sha256`` lists, and from the views
+written from that database. The project's own checks pass on the same build, flat timing across both
+levels among them.
 
 Views
 -----
 
 The views that can be read as text are committed under ``views/``. The layouts, netlists and
-parasitics are not committed, and ``views/release.sha256`` holds their checksums as run 041 built them.
+parasitics are not committed, and ``views/release.sha256`` holds their checksums as run 042 built them.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +58,7 @@ checkout:
 ``make handoff-views HANDOFF_BUILD=folder`` reads another build folder (for example a kept copy of a
 signed-off build) instead of ``build``. Each LEF and Liberty file carries a first line from
 ``flow/views.tcl`` that names its database, so a rebuilt view equals the committed one. The views now
-in ``views/`` were written by ``make handoff-views`` from run 041's final databases after the top's
+in ``views/`` were written by ``make handoff-views`` from run 042's final databases after the top's
 final ECO, and the top's sign-off ``rebuilt`` check found its committed abstract and Liberty views
 equal to the build's.
 
@@ -187,7 +188,7 @@ input is driven by a ``sky130_fd_sc_hd__buf_2``.
 In scan shift the functional ports keep their functional budgets against the 40 ns shift clock. The
 ring node's flops start top chain 3, so ``scan_in[3]`` is timed against ``clk_ring``.
 
-The mean arrivals that the budgets count from, in the functional mode at the sign-off corners (run 041):
+The mean arrivals that the budgets count from, in the functional mode at the sign-off corners (run 042):
 
 .. list-table::
    :header-rows: 1
@@ -197,21 +198,21 @@ The mean arrivals that the budgets count from, in the functional mode at the sig
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_core``
-     - 5.204
-     - 2.903
-     - 1.934
+     - 5.177
+     - 2.885
+     - 1.920
    * - ``clk_ring``
-     - 5.067
-     - 2.952
-     - 1.957
+     - 4.992
+     - 2.901
+     - 1.926
 
-In shift and bist the ``clk_core`` mean is up to 5 ps later (5.209 ns at ss). For example, a symbol
-input may arrive at its pin up to about 5.204 + 5.6 = 10.80 ns after the rising edge at the
+In shift and bist the ``clk_core`` mean is up to 6 ps later (5.183 ns at ss). For example, a symbol
+input may arrive at its pin up to about 5.177 + 5.6 = 10.78 ns after the rising edge at the
 ``clk_core`` pin at ss, provided the chip's own registers see the edge when ours do. A chip tree that
 reaches the neighbour's registers earlier or later shifts the budget by that difference. The
 sign-off limit for the port registers is 0.5 ns about the mean in func and bist. All 123 core port
-registers lie within 0.301 ns of the mean at ss, the farthest being ``vit2_valid_reg`` at 5.505 ns.
-The 19 ring port registers lie within 0.034 ns.
+registers lie within 0.380 ns of the mean at ss, the farthest being ``vit2_valid_reg`` at 5.557 ns.
+The 19 ring port registers lie within 0.021 ns.
 
 Clocks and resets
 -----------------
@@ -230,7 +231,7 @@ Clocks and resets
      - the ring node and its synchronizers only
 
 Both clocks have 300 ps setup and 50 ps hold uncertainty. In scan shift the tester drives both pins with
-one 40 ns waveform. The Liberty views give the insertion as each clock pin's clock tree path (run 041):
+one 40 ns waveform. The Liberty views give the insertion as each clock pin's clock tree path (run 042):
 
 .. list-table::
    :header-rows: 1
@@ -240,27 +241,29 @@ one 40 ns waveform. The Liberty views give the insertion as each clock pin's clo
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_core``, rise, min to max
-     - 4.59 to 6.02
-     - 2.55 to 3.39
-     - 1.68 to 2.24
+     - 4.60 to 6.07
+     - 2.56 to 3.42
+     - 1.69 to 2.26
    * - ``clk_ring``, rise, min to max
-     - 4.95 to 4.99
-     - 2.88 to 2.91
-     - 1.91 to 1.93
+     - 4.87 to 4.91
+     - 2.83 to 2.86
+     - 1.88 to 1.90
 
 Each bank's clock pin is driven early by the figure that ``flow/acq_top/setup.tcl`` gives for the
-bank's insertion to its port registers (2.38 ns at ss, 0.91 ns at ff), so that the banks' registers
-line up with the top's. Those figures were measured on run 025's bank. Run 041's bank measures 2.654
-and 1.020 ns (integration notes, section Clock), so its port registers see the edge about 0.27 ns
-later than intended at ss. Flat timing of run 041 finds the bank-boundary skew over its budget at ss
-(see Known limits). Clock pin slew is at most 132.7 ps at tt (limit 150 ps).
+bank's insertion to its port registers as the top's timer sees it (2.58 ns at ss, 0.99 ns at ff), so
+that the banks' registers line up with the top's. Flat timing measures that insertion on every run
+and fails when it moves 30 ps from the figure; run 042 reads 2,580 and 992 ps. The post-route ECO then
+trims the top registers that talk to each bank to within 100 ps of the bank's port registers
+(``flow/acq_top/clock_trim.tcl``, integration notes, section Clock). Flat timing of run 042 finds the
+worst pair across each bank's boundary at 109 to 178 ps at ss and 38 to 62 ps at ff, against 250 ps.
+Clock pin slew is at most 129.4 ps at tt (limit 150 ps).
 
 ``rst_core_n`` and ``rst_ring_n`` are asserted asynchronously and released through ``acq_reset_sync``
 (a two-flop ``acq_sync`` that resets to 0) in their own domain. The banks take the synchronized core
 reset. With ``test_mode`` at 1 each reset comes straight from its pin. What each reset does alone is
 given in the specification, section Resets.
 
-The crossings are those of the sign-off configuration. The sign-off ``crossings`` check of run 041
+The crossings are those of the sign-off configuration. The sign-off ``crossings`` check of run 042
 found all 48 crossing paths under one of them, with none unlisted:
 
 .. list-table::
@@ -321,9 +324,9 @@ The banks' met4 straps and the SRAMs' met4 ring stripes are joined to every met5
 them.
 
 The sign-off IR check took ideal supplies at those 69 ``VDD`` and 70 ``VSS`` points and the workload's
-power at tt. The worst static drop is 0.565% on ``VDD`` and 0.568% on ``VSS`` (10.2 mV each), both at
-replay SRAM 0, against the top's 2% share of the specification's 3% (run 041). The bank has the
-other 1% and drops 0.0086% (run 041).
+power at tt. The worst static drop is 0.566% on ``VDD`` and 0.568% on ``VSS`` (10.2 mV each), both at
+replay SRAM 0, against the top's 2% share of the specification's 3% (run 042). The bank has the
+other 1% and drops 0.0086% (run 039).
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +337,10 @@ other 1% and drops 0.0086% (run 041).
      - six SRAMs (mW)
      - total (mW)
    * - tt_025C_1v80
-     - 27.8
+     - 28.0
      - 49.2
      - 83.9
-     - 160.9
+     - 161.0
    * - ss_100C_1v60
      - not measured
      - not measured
@@ -349,7 +352,7 @@ other 1% and drops 0.0086% (run 041).
      - not measured
      - not measured
 
-The tt row is the sign-off ``power`` check of run 041 on the final netlist with
+The tt row is the sign-off ``power`` check of run 042 on the final netlist with
 extracted parasitics, with the activity of the bench's ``test=workload`` run in the functional mode.
 Each bank counts with the 12.29 mW of its own run. Each SRAM stands at the 10 mW estimate, which
 sign-off adds to what the SRAM's typical Liberty gives on the workload (4.44 mW for a 512-word macro,
@@ -419,20 +422,24 @@ sees done after about 160 reads. While it runs, ``CARRIER_STATUS<c>`` shows bit 
 ``vit<c>_valid`` and ``lock<c>_locked`` stay low, and every carrier restarts its search when BIST ends.
 
 A clean run ends with ``BIST_STATUS`` = 0x2 and every ``BIST_RESULT<m>`` at 0. The bench's faulted run
-plants two stuck-at-1 bits in all six macros: bit 7 of address 100, which both ports read, and bit 2
-of address 96, which only port 1 reads. The port 0 pass runs first and finds address 100, and the
-later port 1 failure at address 96 must leave that result alone. The run therefore ends with
-``BIST_STATUS`` = 0x6 and ``BIST_RESULT<m>`` = 0x8000_0064 for every m: found on port 0, first at
-address 100. A controller that took the port 1 failure as its first would report address 96 instead
-(see Mutant survivors, survivor 98).
+(``+sram_fault=u_replay:100:7 +sram_read_fault=u_collar:96:2``; the bench names macros by a part of
+their path) plants two stuck-at-1 bits: bit 7 of address 100, which both ports read, in the four
+replay SRAMs, and bit 2 of address 96, which only port 1 reads, in all six. In a replay SRAM the port 0
+pass runs first and finds address 100, and the later port 1 failure at address 96 must leave that
+result alone. A score SRAM fails on port 1 alone. The run therefore ends with ``BIST_STATUS`` = 0x6,
+``BIST_RESULT0`` to ``BIST_RESULT3`` = 0x8000_0064 (port 0, first at address 100) and
+``BIST_RESULT4`` and ``BIST_RESULT5`` = 0x8001_0060 (port 1, first at address 96). A controller that
+took the port 1 failure as its first would report address 96 for a replay SRAM (see Mutant survivors,
+survivor 98), one that lost the port bit would report 0x8000_0060 for a score SRAM, and one that
+swapped a replay and a score result would show in both.
 
 BIST and scan on the final netlists
 -----------------------------------
 
 The bench's ``test=bist`` run starts BIST over the ring in mid-traffic, checks the status while it
 runs, reads ``BIST_CYCLES`` and every ``BIST_RESULT<m>``, and checks that the carriers lock again. Its
-second form, ``+sram_fault=u_collar:100:7 +sram_read_fault=u_collar:96:2``, plants the two stuck-at-1
-bits in the SRAM models and expects the failing status and results above. The sign-off ``gatesim``
+second form, ``+sram_fault=u_replay:100:7 +sram_read_fault=u_collar:96:2``, plants the two
+stuck-at-1 bits in the SRAM models and expects the failing status and results above. The sign-off ``gatesim``
 check runs the whole bench, both forms included, on the synthesized and the final netlist from three
 random starts and from all ones, with cells and no delays. At the top the banks stay RTL, and the
 bank's own run puts the bank's netlist in all four places with the rest of the top as RTL. Scan shift
@@ -444,7 +451,7 @@ is left to ``scripts/scan_shift_sim.sh``, because ``gatesim`` holds ``scan_en`` 
    * - what
      - netlist
      - check or script
-     - result (run 041)
+     - result (run 042)
    * - ``test=bist``, and with the planted faults
      - RTL
      - sign-off ``bench`` of both levels
@@ -472,14 +479,6 @@ that the marker comes out after exactly the chain's length.
 Known limits
 ------------
 
-- Flat timing of run 041 across both levels passes setup (+0.826 ns worst, shift at ss), hold
-  (+0.050 ns at ff) and the SRAM paths, but it fails the 250 ps bank-boundary skew budget at ss in
-  every mode. The worst pairs measure +439.8 ps (bank 0), -320.0 ps (bank 1), -554.9 ps (bank 2) and
-  -385.1 ps (bank 3), as launch minus capture, so in every bank the bank's register sees the edge
-  later than its partner in the top. At ff the four lie between 124.8 and 197.6 ps in magnitude and
-  pass. This is an open item. The top's clock stage and ECO still balance the bank pins with run
-  025's bank insertion delay (2.38 ns at ss, 0.91 ns at ff), while run 041's bank measures 2.654 and
-  1.020 ns.
 - The SRAMs have typical (TT, 1.8 V, 25 C) models only, and every corner reads them. Their cells
   are derated by 10% early and late instead of 5%, so slack on SRAM paths, their power and the IR
   drop near them are estimates.
@@ -489,15 +488,15 @@ Known limits
 - The SDCs source the sign-off tool's ``at_mean_arrival``. Without that tool, give each budget as
   ``-clock clk_core`` (or ``clk_ring``) plus the mean arrival above, one SDC for each corner.
 - Power was measured at tt only.
-- The outline is sized for a layout growth of 1.45. Run 041's final top came out at 44.986% of its
+- The outline is sized for a layout growth of 1.45. Run 042's final top came out at 44.996% of its
   6,147,491 um2 L core (floorplan check on the final layout, target 45%), which leaves almost no room
   for growth.
+- The faulted BIST run gives the four replay SRAMs one result and the two score SRAMs another, so a
+  mix-up of ``BIST_RESULT<m>`` among the replay SRAMs, or between the two score SRAMs, would go
+  unseen (the bench can plant each kind of fault under one name pattern only).
 - No run simulated the bench with both levels' final netlists together, and no run used cell delays
   (SDF). The scan shift simulation is the only one on both final netlists.
 - Only scan shift is simulated. No capture patterns were generated and no fault coverage was measured.
-- The planted SRAM faults sit in all six macros at once, and the port 0 result hides the port-1-only
-  fault, so no run reports a first failure on port 1 (``BIST_RESULT`` bit 16). Since all six results
-  are alike, a mix-up of ``BIST_RESULT<m>`` between macros would go unseen.
 
 Figures and the runs that checked them
 --------------------------------------
@@ -506,38 +505,38 @@ Figures and the runs that checked them
    :header-rows: 1
 
    * - figure
-     - value (run 041)
+     - value (run 042)
      - checked by
    * - sign-off of the top
      - SIGNOFF PASS, 32 checks
      - ``signoff run signoff/acq_top.toml``
    * - setup slack, worst mode and corner
-     - +0.867 ns (func, ss)
+     - +1.072 ns (func, ss)
      - sign-off ``slack``, extracted parasitics, 5% derates
    * - hold slack, worst mode and corner
      - +0.050 ns (every mode, ff)
      - sign-off ``slack``
    * - flat setup and hold across both levels
-     - +0.826 ns (shift, ss) and +0.050 ns (ff)
+     - +0.873 ns (shift, ss) and +0.050 ns (ff)
      - ``make flat-timing``
    * - bank-boundary skew (budget 250 ps)
-     - +439.8, -320.0, -554.9 and -385.1 ps at ss for banks 0 to 3 (fail), 124.8 to 197.6 ps in
-       magnitude at ff (pass)
+     - +109.2, +162.0, +178.1 and -169.6 ps at ss for banks 0 to 3, 37.6 to 62.0 ps in magnitude at
+       ff (pass); the bank's insertion 2,580 ps at ss and 992 ps at ff, within 0.4 ps of the flow's figure
      - ``make flat-timing``
    * - port registers about their mean arrival at ss
-     - 0.301 ns (core, limit 0.5 ns), 0.034 ns (ring)
+     - 0.380 ns (core, limit 0.5 ns), 0.021 ns (ring)
      - sign-off ``clocks``
    * - slew at ss
-     - 0.697 ns worst (limit 1 ns)
+     - 0.750 ns worst (limit 1 ns)
      - sign-off ``electrical``
    * - static IR drop
      - 0.568%
      - sign-off ``ir``
    * - power at tt
-     - 160.9 mW
+     - 161.0 mW
      - sign-off ``power``
    * - utilization of the L core
-     - 44.986% (target 45%)
+     - 44.996% (target 45%)
      - floorplan check on the final layout
    * - MBIST run
      - 10,297 cycles
@@ -550,7 +549,7 @@ Figures and the runs that checked them
      - sign-off ``drc``, ``lvs``, ``antenna``
    * - outline and pins
      - pin table below
-     - ``scripts/pin_table.tcl`` on run 041's final database
+     - ``scripts/pin_table.tcl`` on run 042's final database
 
 No run measured power at ss or ff, simulated with cell delays, ran capture patterns, or checked the
 abstract against a chip floorplan with the decoder in the notch.

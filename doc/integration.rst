@@ -135,12 +135,22 @@ carry as ``min_clock_tree_path`` and ``max_clock_tree_path``. The 31 port regist
 buffers of the tree's ungated branch, which keeps their spread small.
 
 The top drives each bank's clock pin early by the port-register insertion that
-``flow/acq_top/setup.tcl`` gives as ``bank_port_insertion_ns``: 2.38 ns at ss and 0.91 ns at ff. Those
-figures were measured on run 025's bank and were not renewed for run 041's, whose port registers sit
-0.27 ns later at ss and 0.11 ns later at ff. Of the 250 ps of flat skew allowed between registers that
-talk across the boundary, 100 ps belong to the spread of the bank's port registers, so the difference
-counts against the rest. Flat timing of run 041 (``make flat-timing``) measures the worst pair of
-each bank, as launch minus capture:
+``flow/acq_top/setup.tcl`` gives as ``bank_port_insertion_ns``. That figure is the insertion as the
+top's own timer sees it, where the bank is a macro: the mean arrival at the port registers less the
+arrival at the output of the ``clkbuf_16`` that drives the bank pin from 3 um away. Flat timing of run
+041 (``make flat-timing``, item ``insertion``) measured it on the bank's netlist and parasitics at
+2,578 ps at ss and 991 ps at ff, the same within 1 ps in all four banks. The table's 2.654 ns is more,
+because the bank's own SDC drives ``clk_core`` from a ``buf_2``. Up to run 041 the top used 2.38 ns
+and 0.91 ns, figures from run 025's bank, and its port registers came about 0.2 ns after the top's
+target at ss. From run 042 the top uses 2.58 ns and 0.99 ns, and flat timing fails when its own
+measure moves more than 30 ps from the figure (bad case ``tests/cases/flat_timing_bad/stale_insertion.tcl``).
+
+Of the 250 ps of flat skew allowed between registers that talk across the boundary, the bank's own
+registers on those paths lie within 26.4 ps of each other at ss and 14.8 ps at ff (flat timing of
+run 042). The rest belongs to the top, whose registers facing a bank sat on separate leaves of its
+tree and spread over 400 to 610 ps at ss in run 041. From run 042 the top's post-route ECO trims each of those registers
+to within 100 ps of its bank's port registers (``flow/acq_top/clock_trim.tcl``). Flat timing measures
+the worst pair of each bank, as launch minus capture:
 
 .. list-table::
    :header-rows: 1
@@ -151,21 +161,21 @@ each bank, as launch minus capture:
      - ``u_bank2`` (ps)
      - ``u_bank3`` (ps)
    * - ss_100C_1v60
-     - +439.8
-     - -320.0
-     - -554.9
-     - -385.1
+     - +109.2
+     - +162.0
+     - +178.1
+     - -169.6
    * - ff_n40C_1v95
-     - +170.4
-     - +124.8
-     - -197.6
-     - -146.1
+     - +37.6
+     - +43.2
+     - +62.0
+     - -58.4
 
-The ss row is over the 250 ps budget on every bank, in every mode, and this is an open item. In
-every bank the bank's register sees the edge later than its partner in the top, in the same
-direction as the 0.27 ns that the stale insertion figure leaves at ss. Run 038 measured 92 to 213 ps
-at ss on run 038's bank. Setup (+0.826 ns worst), hold (+0.050 ns) and the SRAM paths pass in the
-same run.
+All eight are within the 250 ps budget, in every mode (run 042; run 041 measured +439.8, -320.0,
+-554.9 and -385.1 ps at ss, when flat timing also paired bank registers with the reference register
+of the top's output ports, which run 042's record explains). Setup (+0.873 ns worst, shift at ss), hold (+0.050 ns at ff) and the SRAM
+read paths pass in the same run. Flat timing of run 042 also measures the bank's insertion as the top
+sees it at 2,579.8 to 2,580.4 ps at ss and 991.9 to 992.1 ps at ff.
 
 Port timing
 -----------

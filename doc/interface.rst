@@ -145,7 +145,9 @@ A pair moves in every cycle where ``vit<c>_valid`` and ``vit<c>_ready`` are both
 ``vit<c>_valid``, the data and the erase flags come straight from flops, and ``vit<c>_ready`` goes only
 into flops. While ``vit<c>_valid`` is high and ``vit<c>_ready`` low, the offered pair holds. The output
 can give one pair in every cycle for as long as ready is high and the carrier's replay has symbols.
-``vit<c>_valid`` is low while the carrier is not locked, during BIST and in core reset.
+``vit<c>_valid`` is low while the carrier is not locked, during BIST and in core reset. Core reset also
+clears the offered pair: ``vit<c>_x``, ``vit<c>_y`` and both erase flags are 0 in reset and stay 0 until
+the first pair is offered (``rtl/acq_skid_buffer.sv``, output entry).
 
 The pairs are the mother-code pairs (X, Y) of the carrier's stream, one for every input bit of the
 encoder, in order, de-rotated by the locked phase. At a punctured position the value is 0 and its erase

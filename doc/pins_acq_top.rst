@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.tcl from the final database of acq_top (6_final.odb, sha256 c6873721e210d038b582427ad66de355506ff299befbb72f4626aea12e000b3a). Do not edit.
+.. Written by scripts/pin_table.tcl from the final database of acq_top (6_final.odb, sha256 9ab9c43d3e9f2643b4d165e9fb328f8a48d1be260420f55304688cc699ee07c8). Do not edit.
 
 Die outline of ``acq_top``, 3181.36 x 2393.60 um over its bounding box, with its vertices in order (um):
 

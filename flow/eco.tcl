@@ -20,8 +20,16 @@ source flow/load.tcl
 # Slow and fast corners
 source flow/scenes.tcl
 
-# ECO_SOURCE_DB names another routed database for a trial of this stage
-set stage_db [expr {[info exists ::env(ECO_SOURCE_DB)] ? $::env(ECO_SOURCE_DB) : "$build/5_route.odb"}]
+# Rounds after the first run in sessions of their own (see Rounds below):
+# ECO_ROUND gives the round, ECO_ROUND_DB the database that the round before
+# wrote. ECO_SOURCE_DB names another routed database for a trial of this stage.
+set eco_rounds 3
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round > 1} {
+  set stage_db $::env(ECO_ROUND_DB)
+} else {
+  set stage_db [expr {[info exists ::env(ECO_SOURCE_DB)] ? $::env(ECO_SOURCE_DB) : "$build/5_route.odb"}]
+}
 source flow/routed_setup.tcl
 
 # Extracted parasitics, the same rules as the final stage: maximum RC at the
@@ -201,131 +209,162 @@ proc pin_spread {net} {
   return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
-set detoured {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set length [wire_length [$net getWire]]
-  set spread [pin_spread $net]
-  if {$length > 2.0 * $spread + 150.0} {
-    lappend detoured [list [$net getName] [format %.0f $length] [format %.0f $spread]]
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-# Global routes come after the wires go: with them in place, the global
-# router followed the old detours and the nets came back as long as before.
+# The first round's session routes the detoured nets again and extracts;
+# each later round's session extracts the database that the round before
+# wrote.
+set carried $build/objects/5_1_eco_carried.tcl
 source flow/grt_layers.tcl
-global_route
-set route_arguments [list -output_drc $build/reports/5_1_eco_detour_drc.rpt -verbose 1]
-set detour_report [open $build/reports/5_1_eco_detours.rpt w]
-puts $detour_report "net routed_um_before pin_spread_um routed_um_after"
-if {[llength $detoured]} {
-  route_eco
-  foreach entry $detoured {
-    puts $detour_report "$entry [format %.0f [wire_length [[[ord::get_db_block] findNet [lindex $entry 0]] getWire]]]"
+if {$eco_round == 1} {
+  set detoured {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set length [wire_length [$net getWire]]
+    set spread [pin_spread $net]
+    if {$length > 2.0 * $spread + 150.0} {
+      lappend detoured [list [$net getName] [format %.0f $length] [format %.0f $spread]]
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  # Global routes come after the wires go: with them in place, the global
+  # router followed the old detours and the nets came back as long as before.
+  global_route
+  set route_arguments [list -output_drc $build/reports/5_1_eco_detour_drc.rpt -verbose 1]
+  set detour_report [open $build/reports/5_1_eco_detours.rpt w]
+  puts $detour_report "net routed_um_before pin_spread_um routed_um_after"
+  if {[llength $detoured]} {
+    route_eco
+    foreach entry $detoured {
+      puts $detour_report "$entry [format %.0f [wire_length [[[ord::get_db_block] findNet [lindex $entry 0]] getWire]]]"
+    }
+  }
+  close $detour_report
+  set rerouted_db $build/objects/5_1_eco_rerouted.odb
+  write_db $rerouted_db
+  extract_corners before $rerouted_db
+  set before [eco_figures]
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_eco_electrical_before.rpt
+  report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $build/reports/5_1_eco_setup_before.rpt
+  set rerouted_total 0
+} else {
+  source $carried
+  extract_corners round$eco_round $stage_db
+  puts "ECO round $eco_round: [eco_figures]"
 }
-close $detour_report
-set rerouted_db $build/objects/5_1_eco_rerouted.odb
-write_db $rerouted_db
-extract_corners before $rerouted_db
-set before [eco_figures]
-report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_eco_electrical_before.rpt
-report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {slew cap fanout} \
-  -digits 3 > $build/reports/5_1_eco_setup_before.rpt
 
+# Rounds
 # Three rounds: the first makes the block's edits and repairs; each later
 # one extracts the result again and repairs on it. The first round times the
 # nets that it changed on global route estimates, and a clock net split
 # round an SRAM came out later than those (run 032: a 0.265 ns hold miss
 # that the round did not see). After two rounds two pins were still 14 ps
-# over the slew limit in run 041.
-set eco_rounds 3
-set rerouted_total 0
-for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
-  if {$eco_round > 1} {
-    set round_db $build/objects/5_1_eco_round[expr {$eco_round - 1}].odb
-    write_db $round_db
-    extract_corners round$eco_round $round_db
-    puts "ECO round $eco_round: [eco_figures]"
+# over the slew limit in run 041. Each round after the first runs in a
+# session of its own, which the round before starts on the database that it
+# wrote: run 042's third round, in the first round's session, stopped in
+# repair_design on a net whose global route reached 1 of its 4 loads
+# (RSZ-0074), where a new session on the same database repaired it. The
+# global routes of a session that has routed, mended antennas and filled
+# no longer match its database.
+set signatures_before [net_signatures]
+set masters_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the extracted parasitics
+# Fill and decap come out first so that new buffers find room. The repair
+# keeps small margins, since these parasitics are the ones sign-off reads.
+# The global router takes each changed net as dirty and routes it again at
+# the end of the round; the others keep the extracted parasitics.
+remove_fillers
+# A later round's session takes its global routes anew from its database;
+# the first round's come from the detour pass.
+if {$eco_round > 1} {
+  global_route
+}
+global_route -start_incremental
+
+# A block's own edits (its first-round edits, and block_round_edits for
+# every round, where the edits define it)
+if {[file exists flow/$block/eco_edits.tcl]} {
+  source flow/$block/eco_edits.tcl
+}
+if {[info procs block_round_edits] ne ""} {
+  block_round_edits $eco_round
+}
+
+# The margin covers the step from the changed nets' estimates to their
+# extraction: at 10% two signal pins came out 16 ps over (run 041).
+with_free_constants {
+  repair_design -slew_margin 20 -cap_margin 20
+}
+buffer_slow_nets
+
+# Setup repair keeps to resizing and pin swaps. Buffer removal crashed the
+# resizer (signal 11 in stitchTrees, run 029), and rebuffering stopped on
+# nets whose global routes missed a pin (RSZ-0074, runs 029 and 030); each
+# would also move more wires. Hold repair inserts its delay buffers.
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 \
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning
+
+# Only new and resized cells move: the others are locked around legalisation
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  set signatures_before [net_signatures]
-  set masters_before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-  # Repair on the extracted parasitics
-  # Fill and decap come out first so that new buffers find room. The repair
-  # keeps small margins, since these parasitics are the ones sign-off reads.
-  # The global router takes each changed net as dirty and routes it again at
-  # the end of the round; the others keep the extracted parasitics.
-  remove_fillers
-  global_route -start_incremental
-
-  # A block's own edits, in the first round
-  if {$eco_round == 1 && [file exists flow/$block/eco_edits.tcl]} {
-    source flow/$block/eco_edits.tcl
-  }
-
-  # The margin covers the step from the changed nets' estimates to their
-  # extraction: at 10% two signal pins came out 16 ps over (run 041).
-  with_free_constants {
-    repair_design -slew_margin 20 -cap_margin 20
-  }
-  buffer_slow_nets
-
-  # Setup repair keeps to resizing and pin swaps. Buffer removal crashed the
-  # resizer (signal 11 in stitchTrees, run 029), and rebuffering stopped on
-  # nets whose global routes missed a pin (RSZ-0074, runs 029 and 030); each
-  # would also move more wires. Hold repair inserts its delay buffers.
-  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 \
-    -skip_buffer_removal -skip_buffering -skip_gate_cloning
-
-  # Only new and resized cells move: the others are locked around legalisation
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Routing again for the nets whose pins changed or moved
+set signatures_after [net_signatures]
+set rerouted 0
+dict for {name pins} $signatures_after {
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
+    incr rerouted
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+}
+global_route -end_incremental -congestion_report_file $build/reports/5_1_eco_congestion.rpt
 
-  # Routing again for the nets whose pins changed or moved
-  set signatures_after [net_signatures]
-  set rerouted 0
-  dict for {name pins} $signatures_after {
-    if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
-      set net [[ord::get_db_block] findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  global_route -end_incremental -congestion_report_file $build/reports/5_1_eco_congestion.rpt
+# Fill, detailed route and antennas, as in the routing stage
+source flow/fill.tcl
+fill_free_sites
+set route_arguments [list -output_drc $build/reports/5_1_eco_drc.rpt -verbose 1]
 
-  # Fill, detailed route and antennas, as in the routing stage
-  source flow/fill.tcl
-  fill_free_sites
-  set route_arguments [list -output_drc $build/reports/5_1_eco_drc.rpt -verbose 1]
+route_eco
+set antenna_rounds [antenna_rounds route_eco]
+lassign [routed_violations $build/reports/5_1_eco_antennas.rpt] route_violations antenna_violations
+incr rerouted_total $rerouted
+if {$eco_round == 1} {
+  set masters_initial $masters_before
+}
 
-  route_eco
-  set antenna_rounds [antenna_rounds route_eco]
-  lassign [routed_violations $build/reports/5_1_eco_antennas.rpt] route_violations antenna_violations
-  incr rerouted_total $rerouted
-  if {$eco_round == 1} {
-    set masters_initial $masters_before
+# The next round, in a session of its own, which writes the stage's database
+if {$eco_round < $eco_rounds} {
+  set round_db $build/objects/5_1_eco_round$eco_round.odb
+  write_db $round_db
+  set channel [open $carried w]
+  foreach name {before masters_initial detoured access_retries rerouted_total stage_start} {
+    puts $channel [list set $name [set $name]]
   }
+  close $channel
+  exec env ECO_ROUND=[expr {$eco_round + 1}] ECO_ROUND_DB=$round_db \
+    openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+  exit
 }
 set masters_before $masters_initial
 set rerouted $rerouted_total

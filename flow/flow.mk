@@ -99,7 +99,7 @@ build/$(1)/5_route.odb: build/$(1)/hash/5_route
 
 # Post-route ECO on extracted parasitics, for the blocks that have it
 build/$(1)/hash/5_1_eco: build/$(1)/5_route.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_edits.tcl flow/$(1)/clock_procs.tcl flow/$(1)/clock_split.tcl) flow/load.tcl FORCE
+		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_edits.tcl flow/$(1)/clock_procs.tcl flow/$(1)/clock_split.tcl flow/$(1)/clock_trim.tcl) flow/load.tcl FORCE
 	$$(hash_inputs)
 build/$(1)/5_1_eco.odb: build/$(1)/hash/5_1_eco
 	$$(call run_stage,$(1),post-route ECO,build/$(1)/reports/5_1_eco.log,BLOCK=$(1) openroad -no_init -exit flow/eco.tcl)

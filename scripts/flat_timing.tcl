@@ -391,12 +391,20 @@ proc path_facts {end} {
   if {![$start is_top_level_port] && [dict exists $::register_clock [get_full_name [$start instance]]]} {
     set launch [dict get $::register_clock [get_full_name [$start instance]]]
   }
+  # A path to an output port has no capture register: its target clock path
+  # ends at the register that the port budget counts from (the SDC's
+  # -reference_pin), which is no partner of the launching register. Run 042
+  # found bank registers 260 to 357 ps from that reference through the
+  # banks' scan outputs to the top's scan_out ports, a pair that the
+  # specification's 250 ps between registers that talk across the boundary
+  # does not cover; the port budget and its slack (cross_setup) do.
+  set endpoint [get_property $end endpoint]
   set capture ""
   set path [$end target_clk_path]
-  if {$path ne "NULL" && [dict exists $::clock_pins [$path pin]]} {
+  if {![$endpoint is_top_level_port] && $path ne "NULL" && [dict exists $::clock_pins [$path pin]]} {
     set capture [$path pin]
   }
-  return [list [$end slack] $launch $capture [get_full_name [get_property $end endpoint]] [get_full_name $start]]
+  return [list [$end slack] $launch $capture [get_full_name $endpoint] [get_full_name $start]]
 }
 
 # The same for the worst of several path ends, one a path group
@@ -469,9 +477,50 @@ proc crossing_pins {bank kind} {
   return $found
 }
 
+# The bank's port-register insertion as the top's flow reckons it
+# The top's clock stage and ECO drive each bank pin early by the figure in
+# flow/acq_top/setup.tcl, read there on the top's own timer, where the bank
+# is a macro: the port registers' mean arrival less the arrival at the
+# output of the buffer that drives the bank pin. Flat timing measures the
+# same difference on the bank's own netlist and parasitics, and the two must
+# agree within the tolerance, or the top's balance aims at the wrong edge.
+set insertion_tolerance_ps [setting FLAT_TIMING_INSERTION_PS 30]
+set flow_setup [interp create]
+if {[catch {$flow_setup eval {source flow/acq_top/setup.tcl; set bank_port_insertion_ns}} flow_insertion]} {
+  set flow_insertion {}
+}
+interp delete $flow_setup
+proc check_insertion {bank port_arrivals} {
+  global corner flow_insertion insertion_tolerance_ps
+  if {![dict exists $flow_insertion $corner]} {
+    check insertion/$bank - $insertion_tolerance_ps 0 "flow/acq_top/setup.tcl gives no bank_port_insertion_ns at $corner"
+    return
+  }
+  set driver ""
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $bank/clk_core]]] {
+    if {![$pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+      set driver $pin
+    }
+  }
+  set driver_arrival [expr {$driver eq "" ? "" : [pin_arrival_ps $driver rise]}]
+  if {$driver_arrival eq "" || ![dict size $port_arrivals]} {
+    check insertion/$bank - $insertion_tolerance_ps 0 "no driver of $bank/clk_core or no port register found"
+    return
+  }
+  set values [dict values $port_arrivals]
+  set measured [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $driver_arrival}]
+  set flow [expr {1000.0 * [dict get $flow_insertion $corner]}]
+  set off [expr {$measured - $flow}]
+  emit figure insertion_ps/$bank [format %.1f $measured]
+  check insertion/$bank [format %.1f $off] $insertion_tolerance_ps [expr {abs($off) <= $insertion_tolerance_ps}] \
+    [format "measured %.1f ps over %d port registers from %s, flow %.1f ps" $measured [llength $values] \
+      [get_full_name $driver] $flow]
+}
+
 set cross_report [open $here/crossings.rpt w]
 set cross_worst {max {} min {}}
 foreach bank $banks {
+  set port_arrivals {}
   foreach kind {data reset} {
     set pairs {}
     foreach side {max min} {
@@ -511,6 +560,13 @@ foreach bank $banks {
         continue
       }
       set skew [expr {$launched - $captured}]
+      if {$kind eq "data"} {
+        foreach name $key arrival [list $launched $captured] {
+          if {[string match $bank/* $name]} {
+            dict set port_arrivals $name $arrival
+          }
+        }
+      }
       puts $cross_report [format "%s %s skew %7.1f ps: %s at %.1f to %s at %.1f, through %s" $bank $kind $skew \
         [lindex $key 0] $launched [lindex $key 1] $captured $through]
       if {![llength $worst_skew] || abs($skew) > abs([lindex $worst_skew 0])} {
@@ -530,6 +586,7 @@ foreach bank $banks {
     lassign $worst_skew skew launch capture
     check skew/$bank [format %.1f $skew] $skew_budget_ps [expr {abs($skew) <= $skew_budget_ps}] \
       "[dict size $pairs] pairs, worst $launch to $capture"
+    check_insertion $bank $port_arrivals
   }
 }
 close $cross_report

@@ -168,17 +168,38 @@ proc feed_far_gates {limit} {
 # are grouped, and each group gets a clkbuf_16 the reach short of it, on the
 # line from the group to the driver; the next pass repeats the feed that is
 # left, until every feed is within 1.3 times the reach.
+# The wire from an SRAM clock pin buffer to its SRAM is repeated in the same
+# way where its slew at the SRAM pin is over 0.8 ns on the extraction: the
+# clock stage hangs each such buffer beside a tree buffer and may move it up
+# the tree, and in run 042 the replay SRAMs' buffers stood 700 to 1,700 um
+# from their pins; the wire to replay SRAM 3's clk1 ran 2,639 um and slewed
+# 1.88 ns at ss (sign-off limit 1 ns). Repeating all twelve such wires made
+# every SRAM clock later and cost 106 hold buffers on the SRAMs' inputs.
+proc sram_pin_slow {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]
+        && [get_property [get_pins [pin_names [list $iterm]]] slew_max] > 0.8} {
+      return 1
+    }
+  }
+  return 0
+}
 proc repeat_split_feeds {reach} {
   set repeaters 0
   for {set pass 0} {$pass < 4} {incr pass} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match "clock_split*" [$inst getName]] || [string match "clock_repeater*" [$inst getName]] \
-          || [string match "clkbuf_leaf_*" [$inst getName]]} {
+      set name [$inst getName]
+      if {[string match "clock_split*" $name] || [string match "clock_repeater*" $name] \
+          || [string match "clkbuf_leaf_*" $name]} {
         set net [[$inst findITerm A] getNet]
-        if {$net ne "NULL" && $net ni $nets} {
-          lappend nets $net
-        }
+      } elseif {[string match "sram_clock_pin*" $name] && [sram_pin_slow [[$inst getFirstOutput] getNet]]} {
+        set net [[$inst getFirstOutput] getNet]
+      } else {
+        continue
+      }
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
       }
     }
     set added 0

@@ -1,4 +1,6 @@
-# Top edits in the post-route ECO, before its repair
+# Top edits in the post-route ECO, before its repair, sourced in every round:
+# the clock split and balance in the first, the trim of the registers that
+# talk to the banks (block_round_edits) in each
 
 # Clock balanced again on the extraction
 # The routing stage balances the bank pins and the ring tree on global
@@ -86,30 +88,49 @@ proc clock_figures {label channel} {
   flush $channel
 }
 
-# Clock nets whose loads stand far apart, or far from their driver, split
-# (clock_split.tcl); 250 um of spread keeps each group on one side of an
-# SRAM
-set split_limit 250.0
-lassign [split_spread_nets [[$tree_root getFirstOutput] getNet] $split_limit] split_nets split_buffers
-set far_buffers [feed_far_gates $split_limit]
-set rehung [rehang_late_splits 500.0 $free_registers]
-set repeaters [repeat_split_feeds 500.0]
-puts "ECO: $split_nets clock nets split with $split_buffers buffers, $far_buffers buffers beside far gates, $rehung split buffers fed from higher in the tree, $repeaters repeaters on their feeds"
+# The first round's edits
+if {$eco_round == 1} {
+  # Clock nets whose loads stand far apart, or far from their driver, split
+  # (clock_split.tcl); 250 um of spread keeps each group on one side of an
+  # SRAM
+  set split_limit 250.0
+  lassign [split_spread_nets [[$tree_root getFirstOutput] getNet] $split_limit] split_nets split_buffers
+  set far_buffers [feed_far_gates $split_limit]
+  set rehung [rehang_late_splits 500.0 $free_registers]
+  set repeaters [repeat_split_feeds 500.0]
+  puts "ECO: $split_nets clock nets split with $split_buffers buffers, $far_buffers buffers beside far gates, $rehung split buffers fed from higher in the tree, $repeaters repeaters on their feeds"
 
-# The report's "before" figures follow the split and precede the balance
-set clock_report [open $build/reports/5_1_eco_clock.rpt w]
-clock_figures before $clock_report
+  # The report's "before" figures follow the split and precede the balance
+  set clock_report [open $build/reports/5_1_eco_clock.rpt w]
+  clock_figures before $clock_report
 
-set root_delays 0
-for {set root_round 0} {$root_round < 8} {incr root_round} {
-  update_arrivals
-  set late [tcl::mathfunc::max {*}[lmap entry [concat $bank_entries [list $ring_entry]] {entry_lateness $entry $slow_corner}]]
-  if {$late <= $balance_tolerance || [insert_delay [list [$tree_root findITerm A]] $late] eq ""} {
-    break
+  set root_delays 0
+  for {set root_round 0} {$root_round < 8} {incr root_round} {
+    update_arrivals
+    set late [tcl::mathfunc::max {*}[lmap entry [concat $bank_entries [list $ring_entry]] {entry_lateness $entry $slow_corner}]]
+    if {$late <= $balance_tolerance || [insert_delay [list [$tree_root findITerm A]] $late] eq ""} {
+      break
+    }
+    incr root_delays
   }
-  incr root_delays
+  puts $clock_report "delay_cells_root $root_delays"
+  puts $clock_report "delay_cells_pins [balance [concat $bank_entries [list $ring_entry]]]"
+  clock_figures after $clock_report
+  close $clock_report
 }
-puts $clock_report "delay_cells_root $root_delays"
-puts $clock_report "delay_cells_pins [balance [concat $bank_entries [list $ring_entry]]]"
-clock_figures after $clock_report
-close $clock_report
+
+# Trim of the registers that talk to each bank (clock_trim.tcl), in every
+# ECO round, each on its own extraction. The window is the specification's
+# share of the 250 ps for the top registers that face a bank, about that
+# bank's compensated pin arrival (100 ps; 100 more for the bank's port
+# registers and 50 for corners and extraction).
+source flow/acq_top/clock_trim.tcl
+set trim_window 0.10
+proc block_round_edits {round} {
+  global bank_entries trim_window build
+  set channel [open $build/reports/5_1_eco_clock.rpt a]
+  talking_figures round${round}_before $bank_entries $channel
+  puts $channel "round$round delay_cells_trim [trim_talking_registers $bank_entries $trim_window [expr {$round == 1}]]"
+  talking_figures round${round}_after $bank_entries $channel
+  close $channel
+}

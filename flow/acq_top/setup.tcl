@@ -81,11 +81,17 @@ set max_routing_layer met4
 set layout_growth 1.45
 set utilization 0.45
 
-# The bank's own clock insertion to its port registers, the mean arrival at
-# its 31 port registers from an ideal edge at its clock pin, as
-# scripts/bank_port_skew.tcl measures it on the routed bank (ns). The top
-# drives each bank pin early by this much.
-set bank_port_insertion_ns {ss_100C_1v60 2.38 ff_n40C_1v95 0.91}
+# The bank's own clock insertion to its port registers as the top's timer
+# sees it (ns): the mean arrival at the bank's 31 port registers less the
+# arrival at the bank clock pin buffer's output, which drives the bank pin
+# from 3 um away. Flat timing of run 041 reads 2.578 ns at ss and 0.991 at
+# ff, within 1 ps in all four banks, and checks this figure against its own
+# measure on every run (item insertion, within 30 ps). The top drives each bank pin early
+# by this much. The bank alone reads more (2.654 ns at ss in
+# scripts/bank_port_skew.tcl), because its SDC drives the pin from a buf_2.
+# The figure before run 042, 2.38 ns from run 025's bank, put the banks'
+# port registers 0.2 ns after their pins' target at ss in run 041.
+set bank_port_insertion_ns {ss_100C_1v60 2.58 ff_n40C_1v95 0.99}
 
 # Antenna repair on the global routes uses jumpers only. Its diodes, 1,877
 # for 394 nets, made global routing too congested to go on (GRT-0232 and

@@ -8,47 +8,44 @@ one pair per cycle. It is built in sky130 (sky130_fd_sc_hd) for 80 MHz at ss, 1.
 L-shaped top level `acq_top` with four hardened channel banks `acq_bank`, six SRAMs, memory BIST and
 scan.
 
-## Status
+## Release 1.0
 
-Both levels pass the whole sign-off command on the build of run 041, made from the flow of 121a778
-and signed off at 648825b (283b2b1 only reorders the ECO's code, and `make` ran its ECO again to a
-byte-identical database): the channel bank with SIGNOFF PASS, and the top with SIGNOFF PASS over 32
-checks, among them the die-area goal, the committed views (`rebuilt`) and the project's own faults.
-The project's own checks pass on the same build, except flat timing's bank-boundary skew (below).
-Release 1.0 is not made yet: `signoff run --release` has not run on both levels, and no clean
-checkout has reproduced these figures with `make signoff` and `make release`. `signoff/pending` is
-empty.
+Release 1.0 is made from the layouts, netlists and parasitics of run 042 (record
+[runs/042-top-boundary-trim.rst](runs/042-top-boundary-trim.rst)); its notes are
+[doc/release_notes.rst](doc/release_notes.rst). The bank passed `signoff run --release` on this build.
+Not yet done at this commit: the top's `signoff run --release` and the clean checkout's `make signoff`
+and `make release` that must rebuild run 042's files (run 043); until they have run, 1.0 is not
+released. `signoff/pending` is empty.
 
-What changed since run 038 is the closure review of doc/design_review.rst (C1 to C9). Every stage
-now repairs and reports on the func, shift and bist SDCs themselves. The bank's cells spread over its
-whole core. A floorplan study (run 040) moved the score SRAMs to the north of the west leg. The
-post-route ECO moves long clock feeds up the tree instead of only delaying the early side. The bench
-kills seven more mutants, and hand-off notes and views for the chip team are in doc/handoff.rst and
-`views/`.
+What is closed:
 
-What is open:
+- Both levels pass the whole sign-off command: the channel bank (30 checks, with the release bars)
+  and the top (32 checks, among them the die-area goal, the committed views (`rebuilt`) and the
+  project's own faults).
+- The project's own checks pass on the same build: scan shift simulation of all 20 chains on the final
+  netlists, the four-state reset simulation, the floorplan and scan check on the placed and the final
+  layouts, the bank's port-register spread, and flat timing across the hierarchy, including the 250 ps
+  bank-boundary skew that runs 039 to 041 missed (run 042: 109 to 178 ps at ss against 250).
+- The closure review (doc/design_review.rst, C1 to C9) and the hand-off (doc/handoff.rst,
+  doc/integration.rst, `views/`).
 
-- Flat timing across both levels passes setup and hold, but the bank-boundary skew is over its
-  250 ps budget at ss on every bank (320 to 555 ps, run 041; 92 to 213 ps in run 038). In each bank
-  the port registers see their edge after the top registers facing them. About 0.27 ns of that is
-  the stale insertion delay of the next item, and the rest is the spread of the facing top
-  registers over the wider channel. Not mended in this stop.
-- The review's C4 is done only in part. No clock net comes out of detailed routing far round any
-  more, and the ECO's balance is a trim (three delay cells), but the tree is still balanced in three
-  places, and the ECO now also moves eight clock buffers to feeds higher in the tree (runs 040, 041).
-- The bank's port-register insertion delay in `flow/acq_top/setup.tcl` (2.38 ns at ss, 0.91 ns at
-  ff) is run 025's; run 041's bank measures 2.654 ns and 1.020 ns. The clock stage and the ECO
-  balance the bank pins with the older figure. Flat timing below shows what that costs.
-- Release 1.0 (issue 11): the `--release` run, the clean-checkout reproduction and the release notes.
+What is open (none of it a sign-off item):
+
+- The review's C4 is done only in part: the tree is still balanced at the clock stage, on global routes
+  and in the ECO, and the ECO still splits wide clock nets, re-hangs long feeds and now repeats the
+  SRAM clock pins' wires and trims the registers that face the banks (run 042).
+- Known limits of the hand-off notes: the SDCs source the sign-off tool's `at_mean_arrival`; power
+  is measured at tt only; the SRAMs have typical views only; no capture patterns or fault coverage;
+  no simulation with cell delays; the faulted BIST run cannot tell apart two replay SRAMs' results.
 
 ![acq_bank routed layout](doc/images/acq_bank.png)
 
-*The routed channel bank of run 041, 345 x 691 um, metal layers (`scripts/layout_picture.py` on
+*The routed channel bank of run 039 (unchanged since), 345 x 691 um, metal layers (`scripts/layout_picture.py` on
 `build/acq_bank/6_final.gds`).*
 
 ![acq_top routed layout](doc/images/acq_top.png)
 
-*The routed top of run 041, 3,181 x 2,394 um with the Viterbi decoder's notch at the northeast and
+*The routed top of run 042, 3,181 x 2,394 um with the Viterbi decoder's notch at the northeast and
 the score SRAMs in the north of the west leg, metal layers (same script on its `6_final.gds`).*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -58,34 +55,40 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst). Runs are listed in [runs/runs.csv](runs/runs.csv)
 with a record of each run that decided something.
 
-**RTL freeze.** The RTL is frozen at 76a661d, the last commit that changed `rtl/`. The bench changed
-after it for the surviving mutants (1f169c4) and for Icarus (de0acd6), and found no RTL bug. Any
-later RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen. The last commit that changed `rtl/` is c020993 (this page said
+76a661d until run 042, a bench commit after it). The bench changed after it for the surviving mutants
+(1f169c4), for Icarus (de0acd6) and for a faulted BIST run whose two score SRAMs fail on port 1 alone
+(run 042), and found no RTL bug. Any later RTL change needs a reason from a report, a review or a
+failing test.
+
+Figures: the bank is run 039's (signed off again in run 041, and with the release bars in run 042);
+the top is run 042's, built from the flow of this commit (its ECO before a comment-only change to
+`flow/acq_top/eco_edits.tcl`). Bank rows name the run that measured them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS | 041 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen and record not applicable) | 041 |
-| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +2.735 ns setup at ss, +0.095 ns hold at ff; top +0.867 ns setup at ss, +0.050 ns hold at ff, every mode (sign-off, extracted) | 041 |
-| placed slack at ss, within 5% of the period | at least -0.625 ns | bank func +4.272, shift +18.022 ns; top func +1.401, shift +8.250, bist +1.401 ns (`3_place.rpt`, mode SDCs) | 041 |
-| final slack in the flow's own report | | top func +0.852, shift +3.134, bist +0.968 ns setup at ss; hold +0.051 ns at ff | 041 (`6_final.rpt`) |
-| flat timing across the hierarchy | bank-boundary skew at most 250 ps | setup +0.826 ns, hold +0.050 ns, SRAM read paths met; skew over budget at ss: bank 0 +440 ps, bank 1 -320, bank 2 -555, bank 3 -385 (125 to 198 ps at ff). Open | 041 |
-| throughput | one pair per cycle per carrier | 1000 pairs per 1,000 cycles, lowest carrier | bench `test=workload`, sign-off 041 |
-| lock decision | within 256 cycles of a window's last symbol | 213 cycles | bench `test=workload`, sign-off 041 |
-| MBIST run | under 40,000 cycles | 10,297 cycles, also on the final netlist (`gatesim`) | bench `test=bist`, sign-off 041 |
-| cells, first synthesis | about 16,000 per bank and at the top | bank 9,122, top 15,294 without its banks | 041 |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the release bars (`--release`) | 042 (bank of 039) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen and record not applicable) | 042 |
+| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +2.735 ns setup at ss, +0.095 ns hold at ff; top +1.072 ns setup at ss, +0.050 ns hold at ff, every mode (sign-off, extracted) | 041 bank, 042 top |
+| placed slack at ss, within 5% of the period | at least -0.625 ns | bank func +4.272, shift +18.022 ns; top func +1.401, shift +8.250, bist +1.401 ns (`3_place.rpt`, mode SDCs) | 039 bank, 042 top |
+| final slack in the flow's own report | | top func +1.058, shift +3.015, bist +1.177 ns setup at ss; hold +0.050 ns at ff | 042 (`6_final.rpt`) |
+| flat timing across the hierarchy | bank-boundary skew at most 250 ps | setup +0.873 ns, hold +0.050 ns, SRAM read paths met; worst pair at ss: bank 0 +109 ps, bank 1 +162, bank 2 +178, bank 3 -170 (38 to 62 ps at ff); bank insertion 2,580 ps at ss against the flow's 2,580 | 042 |
+| throughput | one pair per cycle per carrier | 1000 pairs per 1,000 cycles, lowest carrier | bench `test=workload`, sign-off 042 |
+| lock decision | within 256 cycles of a window's last symbol | 213 cycles | bench `test=workload`, sign-off 042 |
+| MBIST run | under 40,000 cycles | 10,297 cycles, also on the final netlist (`gatesim`) | bench `test=bist`, sign-off 042 |
+| cells, first synthesis | about 16,000 per bank and at the top | bank 9,122, top 15,294 without its banks | 042 |
 | hypothesis slots | 46 to 96, 92 planned | 92 | `rtl/acq_pkg.sv` |
-| utilization | 45% top, 50% bank | bank 49.43%, top 44.986% of its L core, final layouts | 041 (floorplan check on the final databases) |
-| bank cell spread | every quarter of the core in use | quarters 42.9% to 49.6% cell density | 041 (floorplan check, item `spread`) |
-| outline | L at 45% top, 50% bank; die area at most 7,650,000 and 240,000 um2 | top 3,181.36 x 2,393.60 um (7,614,903 um2), notch 1,422.32 x 949.28 um; bank 345.46 x 690.92 um (238,685 um2) | 041 (`goals`) |
-| bank port-register spread | 100 ps | 14.3 ps at ss (mean 2.654 ns), 8.0 ps at ff (mean 1.020 ns) | 041 (`scripts/bank_port_skew.tcl`) |
-| static IR drop | 2% top, 1% bank | bank 0.0086%, top 0.568% | 041 |
-| power at tt | | bank 12.29 mW; top 160.87 mW with each SRAM at its 10 mW estimate | 041 |
-| scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` from 041 |
-| scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels: 20 chains in 2,294 shift cycles, the bank alone in 1,560; four-state pass | 041 |
-| mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, bank 29/30 and 16/20 | 041 (doc/mutants.rst) |
-| coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | 041 |
-| project faults | each fails a check | 4 of 4 caught, and 1 more at a release only | 041 (`faults`) |
+| utilization | 45% top, 50% bank | bank 49.43%, top 44.996% of its L core, final layouts | 042 (floorplan check on the final databases) |
+| bank cell spread | every quarter of the core in use | quarters 42.9% to 49.6% cell density | 042 (floorplan check, item `spread`) |
+| outline | L at 45% top, 50% bank; die area at most 7,650,000 and 240,000 um2 | top 3,181.36 x 2,393.60 um (7,614,903 um2), notch 1,422.32 x 949.28 um; bank 345.46 x 690.92 um (238,685 um2) | 042 (`goals`) |
+| bank port-register spread | 100 ps | 14.3 ps at ss (mean 2.654 ns with the bank SDC's `buf_2` drive), 8.0 ps at ff (mean 1.020 ns) | 042 (`scripts/bank_port_skew.tcl`) |
+| static IR drop | 2% top, 1% bank | bank 0.0086%, top 0.568% | 041 bank, 042 top |
+| power at tt | | bank 12.29 mW; top 161.04 mW with each SRAM at its 10 mW estimate | 041 bank, 042 top |
+| scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` from 042 |
+| scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels: 20 chains in 2,294 shift cycles, the bank alone in 1,560; four-state pass | 042 |
+| mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, bank 29/30 and 16/20 | 042 top, 041 bank (doc/mutants.rst) |
+| coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | 042 top, 041 bank |
+| project faults | each fails a check | 4 of 4 caught, and 1 more at a release only | 042 (`faults`) |
 
 The bank's estimate of 16,000 cells was far above what its structure needs: twenty shared syndrome
 formers feed 92 counters, and the bank synthesizes to about 9,100 cells with all 92 slots, the most
