@@ -5,8 +5,10 @@ Release 1.0 of ``acq_top``, the blind code-rate, puncture and phase acquisition 
 satellite demodulator, as a hard block for sky130 (sky130_fd_sc_hd) at 80 MHz: the L-shaped top level
 with four hardened channel banks (``acq_bank``), six SRAMs, MBIST over the register ring and scan. The
 release is tag ``v1.0``. Its layouts, netlists and parasitics are those of run 042 (record
-``runs/042-top-boundary-trim.rst``). A clean checkout must build them again and pass the release
-bars on both levels (run 043) before the tag is set; until then these are the notes of a candidate.
+``runs/042-top-boundary-trim.rst``), built from the flow of 7cc18d4. A clean checkout of 7cc18d4 built
+them again in run 043 (record ``runs/043-release-clean-checkout.rst``): the same databases and
+netlists byte for byte, and the same GDS and SPEF but for their date stamps. The tag's commit adds
+records and documents only.
 
 Content
 -------
@@ -36,14 +38,15 @@ Run 042, on the build whose files are listed below:
      - SIGNOFF PASS, 30 checks, ``--release``
      - setup +2.735 ns at ss, hold +0.095 ns at ff, 12.29 mW at tt, IR 0.0086%, 238,685 um2
    * - ``acq_top``
-     - SIGNOFF PASS, 32 checks (``--record``; the release run is run 043's)
+     - SIGNOFF PASS, 32 checks (``--record`` in run 042; ``--release`` in run 043)
      - setup +1.072 ns at ss, hold +0.050 ns at ff, 161.04 mW at tt (SRAMs at 10 mW each), IR
        0.568%, 7,614,903 um2, 44.996% of the L core
 
 The project's own checks pass on the same build: scan shift of all 20 chains on the final netlists,
 the four-state reset simulation, the floorplan and scan check, the bank's port-register spread, and
 flat timing across both levels (setup +0.873 ns, hold +0.050 ns, bank-boundary skew 109 to 178 ps at
-ss against 250 ps).
+ss against 250 ps). Run 043's clean checkout repeated all of it with the release bars on both levels
+(``make signoff SIGNOFF_FLAGS=--release``), every main figure within the record's tolerance.
 
 Views and checksums
 -------------------
@@ -55,7 +58,10 @@ tables (``scripts/pin_table.tcl``). The sign-off ``rebuilt`` check of each level
 committed LEF and Liberty with the ones just built.
 
 Layouts, netlists and parasitics are not committed. ``make release`` writes them under
-``build/release/``, and ``views/release.sha256`` holds their checksums (``make handoff-views``):
+``build/release/``, and ``views/release.sha256`` holds their checksums (``make handoff-views``). The
+GDS and SPEF files carry their date of writing, so a rebuild gives other checksums for them; compare a
+rebuilt GDS with ``strmcmp`` and a SPEF without its ``*DATE`` line, as run 043 did. The netlists'
+checksums hold:
 
 .. list-table::
    :header-rows: 1

@@ -210,8 +210,9 @@ and the release run belongs to the clean checkout (run 043). The project's own c
 They ran as scripts on the built databases (``scripts/scan_shift_sim.sh``, ``scripts/fourstate_sim.sh``,
 ``scripts/check_floorplan.tcl``), not through ``make own-checks``, because a ``make`` call with
 ``THREADS=2`` during this run rebuilt the bank's stages up to its routing under other hash stamps
-before it was stopped; ``make final-acq_bank`` at 8 threads then rebuilt the bank to a GDS with the
-same sha256 as before (77410b6b...).
+before it was stopped; ``make final-acq_top`` at 8 threads then rebuilt the bank's stages through
+routing to the same databases as before, so its final stage did not run again and its GDS stood
+(sha256 77410b6b...).
 
 Flat timing (``build/flat_timing/summary.txt``)::
 

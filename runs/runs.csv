@@ -39,3 +39,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 039-bank-modes-spread,2026-12-23,df44f44,acq_bank,signoff,2.735,,0.095,0,0,108614.2,10194,bank on the func and shift SDCs at ss and ff with constants freed for port buffering and electrical repair; placement density 0.47 (0.52 trial: south quarter 27.8%); quarters 42.9-49.6% final; utilization 49.43%; SIGNOFF PASS (record renewed)
 040-top-floorplan-study,2026-12-23,df44f44,acq_top,global-route,0.955,,0.098,0,,206485.5,17874,three macro arrangements to global route: south_band 0.489 ns after repair; north_scores 0.955 ns (adopted); split_replays overflow 2119; figures in the record
 041-top-modes-north-scores,2026-12-23,648825b,acq_top,signoff,0.867,,0.050,0,0,230850.2,20965,top on the mode SDCs with north_scores and growth 1.45; first ECO failed clocks (port skew 1.03 ns) and electrical (clock split slew 1.29 ns); ECO moves long clock feeds up the tree with repeaters and buffers slow nets; SIGNOFF PASS 32 checks
+042-top-boundary-trim,2026-12-23,7cc18d4,acq_top,signoff,1.072,,0.050,0,0,231475.8,21003,bank insertion as the top sees it (2.58 ns ss) checked by flat timing; ECO trims registers facing each bank to 100 ps (54 cells) and runs rounds 2-3 in own sessions (RSZ-0074 in build a); SRAM clock wires over 0.8 ns slew repeated; flat skew 109-178 ps ss; SIGNOFF PASS 32 checks; utilization 44.996%
+043-release-clean-checkout,2026-12-23,7cc18d4,acq_top,signoff,1.072,,0.050,0,0,231475.8,21003,clean clone: make signoff SIGNOFF_FLAGS=--release and make release in 4653 s; SIGNOFF PASS both levels with release bars and record compared; own checks and flat timing pass; databases and netlists byte-identical to run 042 (GDS equal by strmcmp; SPEF equal but *DATE)

@@ -10,18 +10,20 @@ scan.
 
 ## Release 1.0
 
-Release 1.0 is made from the layouts, netlists and parasitics of run 042 (record
-[runs/042-top-boundary-trim.rst](runs/042-top-boundary-trim.rst)); its notes are
-[doc/release_notes.rst](doc/release_notes.rst). The bank passed `signoff run --release` on this build.
-Not yet done at this commit: the top's `signoff run --release` and the clean checkout's `make signoff`
-and `make release` that must rebuild run 042's files (run 043); until they have run, 1.0 is not
-released. `signoff/pending` is empty.
+Release 1.0 is tag `v1.0`; its notes are [doc/release_notes.rst](doc/release_notes.rst). Its layouts,
+netlists and parasitics are those of run 042 (record [runs/042-top-boundary-trim.rst](runs/042-top-boundary-trim.rst)),
+built from the flow of 7cc18d4. A clean checkout of 7cc18d4 then ran `make signoff SIGNOFF_FLAGS=--release`
+and `make release` (run 043, [runs/043-release-clean-checkout.rst](runs/043-release-clean-checkout.rst)):
+SIGNOFF PASS on both levels with the release bars, every main figure within the record's tolerance
+of run 042's, the project's own checks passing, and the same databases and netlists byte for byte
+(the GDS and SPEF files differ only in their date stamps). The tag's commit adds records and
+documents only. `signoff/pending` is empty.
 
 What is closed:
 
-- Both levels pass the whole sign-off command: the channel bank (30 checks, with the release bars)
-  and the top (32 checks, among them the die-area goal, the committed views (`rebuilt`) and the
-  project's own faults).
+- Both levels pass the whole sign-off command with the release bars: the channel bank and the top
+  (32 checks, among them the die-area goal, the committed views (`rebuilt`) and the project's own
+  faults, the release-only one included), in run 042's build and again in run 043's clean checkout.
 - The project's own checks pass on the same build: scan shift simulation of all 20 chains on the final
   netlists, the four-state reset simulation, the floorplan and scan check on the placed and the final
   layouts, the bank's port-register spread, and flat timing across the hierarchy, including the 250 ps
@@ -62,13 +64,12 @@ with a record of each run that decided something.
 failing test.
 
 Figures: the bank is run 039's (signed off again in run 041, and with the release bars in run 042);
-the top is run 042's, built from the flow of this commit (its ECO before a comment-only change to
-`flow/acq_top/eco_edits.tcl`). Bank rows name the run that measured them.
+the top is run 042's, built from the flow of 7cc18d4 and rebuilt identically in run 043. Bank rows name the run that measured them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the release bars (`--release`) | 042 (bank of 039) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks (frozen and record not applicable) | 042 |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (`--release`) | 042 and 043 (bank of 039) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks; with the release bars in the clean checkout | 042 (`--record`), 043 (`--release`) |
 | core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +2.735 ns setup at ss, +0.095 ns hold at ff; top +1.072 ns setup at ss, +0.050 ns hold at ff, every mode (sign-off, extracted) | 041 bank, 042 top |
 | placed slack at ss, within 5% of the period | at least -0.625 ns | bank func +4.272, shift +18.022 ns; top func +1.401, shift +8.250, bist +1.401 ns (`3_place.rpt`, mode SDCs) | 039 bank, 042 top |
 | final slack in the flow's own report | | top func +1.058, shift +3.015, bist +1.177 ns setup at ss; hold +0.050 ns at ff | 042 (`6_final.rpt`) |
