@@ -12,6 +12,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/handoff.mk
+include flow/acq_top_eco1/eco.mk
 
 # Reference model and generated constants
 model-test:

@@ -226,7 +226,8 @@ Register map
 ------------
 
 Registers are 32 bits wide and reset by ``rst_core_n``. Unused bits read 0 and ignore writes. A write to
-a read-only register, or an access to an address not listed, has no effect and gets status 0x04.
+a read-only register, or an access to an address not listed, has no effect and gets status 0x04. A write
+of any value to ``LOSS_COUNT<c>`` clears it and gets status 0x01.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +240,8 @@ a read-only register, or an access to an address not listed, has no effect and g
    * - 0x00
      - ``ID``
      - R
-     - 0x41435101
-     - identification
+     - 0x41435102
+     - identification (0x41435101 in release 1.0, which has no ``LOSS_COUNT<c>``)
    * - 0x01
      - ``LOCK_THRESHOLD``
      - RW
@@ -287,6 +288,11 @@ a read-only register, or an access to an address not listed, has no effect and g
      - RW
      - 0
      - 4:0, a 1 removes rate 1/2, 2/3, 3/4, 5/6, 7/8 (bits 0 to 4) from carrier c's search
+   * - 0x18 + c
+     - ``LOSS_COUNT<c>``
+     - R, a write clears
+     - 0
+     - 7:0, carrier c's losses of lock since the last clear, held at 255
    * - 0x20 + m
      - ``BIST_RESULT<m>``
      - R
@@ -301,6 +307,43 @@ a read-only register, or an access to an address not listed, has no effect and g
 The overflow and overrun bits are sticky and clear at the carrier's next restart. A restart command is
 taken by each carrier whose bit is 1. A swap command acts only on a carrier locked at rate 5/6 and is
 ignored otherwise. A write of ``RATE_MASK<c>`` takes effect at the carrier's next restart.
+
+Lock-loss counts
+----------------
+
+``LOSS_COUNT<c>`` (release 1.1 on) lets software see how often carrier c loses its lock without
+polling ``CARRIER_STATUS<c>`` faster than a loss and the search after it take. A loss is a return
+from LOCKED to SEARCH because ``LOSS_WINDOWS`` consecutive checked windows of the locked hypothesis
+were bad. We call the core cycle in which the lock control decides it the loss cycle. The count is 1
+higher from the next cycle, and ``lock<c>_locked`` falls two cycles after the loss cycle. The count
+stays at 255 once it gets there and never wraps.
+
+Only such losses are counted. A restart command, a twin swap, a BIST run (the carrier goes to HELD and
+restarts when BIST ends) and a replay overflow leave the count as it is. ``rst_core_n`` clears every
+count, and so does a write of any value to the carrier's address, which gets status 0x01 and 0 in the
+read data bytes. A ring reset alone leaves the counts. A read returns the count as it was in the cycle
+in which the register file executes the access.
+
+A write to the register file executes in one core cycle, the write cycle. A clearing write acts in its
+write cycle. A restart command from ``COMMAND`` reaches the lock control one cycle after its write
+cycle, so it meets a loss when its write cycle is the cycle before the loss cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - events in one core cycle
+     - outcome
+   * - a loss, and the write cycle of a write to the same carrier's ``LOSS_COUNT<c>``
+     - the count is 1 afterwards: the write clears the losses before it, and the loss of that cycle
+       is counted
+   * - a loss, and a restart command for the same carrier reaching the lock control
+     - the loss is counted; the carrier goes to SEARCH once, with one restart
+   * - a loss, and a BIST start holding the carriers
+     - not counted; the carrier goes to HELD
+   * - a loss with the count at 255
+     - the count stays 255
+   * - a loss on one carrier and a clearing write to another
+     - both take effect
 
 BIST map
 --------
@@ -365,6 +408,8 @@ Where requests meet
        further effect
    * - swap command and a loss of lock in the same cycle
      - the loss wins
+   * - loss of lock and a clearing write of ``LOSS_COUNT<c>``, or a restart command, in the same cycle
+     - see Lock-loss counts
 
 Bank ports
 ----------

@@ -1,0 +1,205 @@
+include = "signoff/acq_top_eco1.limits.toml"
+design = "designs/acq_top_eco1.json"
+patience = 4
+
+[files]
+synth = "build/acq_top_eco1/1_synth.v"
+odb = "build/acq_top_eco1/6_final.odb"
+gds = "build/acq_top_eco1/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_top_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/acq_top_bist.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/acq_sram_model.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/acq_sram_model.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+[[macro]]
+name = "acq_bank"
+lef = "build/acq_bank/views/acq_bank.lef"
+gds = "build/acq_bank/6_final.gds"
+lib = { slow = "build/acq_bank/views/acq_bank_ss_100C_1v60.lib", typical = "build/acq_bank/views/acq_bank_tt_025C_1v80.lib", fast = "build/acq_bank/views/acq_bank_ff_n40C_1v95.lib" }
+report = "build/signoff/acq_bank/report.json"
+
+[power]
+macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 10.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 10.0 }
+# The met5 straps' ends on the die edges, as the floorplan places the supply pins
+# (copied from build/acq_top/reports/power_sources.toml, which flow/acq_top/pdn.tcl writes)
+sources.VDD = [
+  ["met5", 3177.460, 65.280], ["met5", 1.600, 65.280], ["met5", 3177.460, 119.680], ["met5", 1.600, 119.680],
+  ["met5", 3177.460, 174.080], ["met5", 1.600, 174.080], ["met5", 3177.460, 228.480], ["met5", 1.600, 228.480],
+  ["met5", 3177.460, 282.880], ["met5", 1.600, 282.880], ["met5", 3177.460, 337.280], ["met5", 1.600, 337.280],
+  ["met5", 3177.460, 391.680], ["met5", 1.600, 391.680], ["met5", 3177.460, 446.080], ["met5", 1.600, 446.080],
+  ["met5", 3177.460, 500.480], ["met5", 1.600, 500.480], ["met5", 3177.460, 554.880], ["met5", 1.600, 554.880],
+  ["met5", 3177.460, 609.280], ["met5", 1.600, 609.280], ["met5", 3177.460, 663.680], ["met5", 1.600, 663.680],
+  ["met5", 3177.460, 718.080], ["met5", 1.600, 718.080], ["met5", 3177.460, 772.480], ["met5", 1.600, 772.480],
+  ["met5", 3177.460, 826.880], ["met5", 1.600, 826.880], ["met5", 3177.460, 881.280], ["met5", 1.600, 881.280],
+  ["met5", 3177.460, 935.680], ["met5", 1.600, 935.680], ["met5", 3177.460, 990.080], ["met5", 1.600, 990.080],
+  ["met5", 3177.460, 1044.480], ["met5", 1.600, 1044.480], ["met5", 3177.460, 1098.880], ["met5", 1.600, 1098.880],
+  ["met5", 3177.460, 1153.280], ["met5", 1.600, 1153.280], ["met5", 3177.460, 1207.680], ["met5", 1.600, 1207.680],
+  ["met5", 3177.460, 1262.080], ["met5", 1.600, 1262.080], ["met5", 3177.460, 1316.480], ["met5", 1.600, 1316.480],
+  ["met5", 3177.460, 1370.880], ["met5", 1.600, 1370.880], ["met5", 3177.460, 1425.280], ["met5", 1.600, 1425.280],
+  ["met5", 1.600, 1479.680], ["met5", 1.600, 1534.080], ["met5", 1.600, 1588.480], ["met5", 1.600, 1642.880],
+  ["met5", 1.600, 1697.280], ["met5", 1.600, 1751.680], ["met5", 1.600, 1806.080], ["met5", 1.600, 1860.480],
+  ["met5", 1.600, 1914.880], ["met5", 1.600, 1969.280], ["met5", 1.600, 2023.680], ["met5", 1.600, 2078.080],
+  ["met5", 1.600, 2132.480], ["met5", 1.600, 2186.880], ["met5", 1.600, 2241.280], ["met5", 1.600, 2295.680],
+  ["met5", 1.600, 2350.080]
+]
+sources.VSS = [
+  ["met5", 3177.460, 38.080], ["met5", 1.600, 38.080], ["met5", 3177.460, 92.480], ["met5", 1.600, 92.480],
+  ["met5", 3177.460, 146.880], ["met5", 1.600, 146.880], ["met5", 3177.460, 201.280], ["met5", 1.600, 201.280],
+  ["met5", 3177.460, 255.680], ["met5", 1.600, 255.680], ["met5", 3177.460, 310.080], ["met5", 1.600, 310.080],
+  ["met5", 3177.460, 364.480], ["met5", 1.600, 364.480], ["met5", 3177.460, 418.880], ["met5", 1.600, 418.880],
+  ["met5", 3177.460, 473.280], ["met5", 1.600, 473.280], ["met5", 3177.460, 527.680], ["met5", 1.600, 527.680],
+  ["met5", 3177.460, 582.080], ["met5", 1.600, 582.080], ["met5", 3177.460, 636.480], ["met5", 1.600, 636.480],
+  ["met5", 3177.460, 690.880], ["met5", 1.600, 690.880], ["met5", 3177.460, 745.280], ["met5", 1.600, 745.280],
+  ["met5", 3177.460, 799.680], ["met5", 1.600, 799.680], ["met5", 3177.460, 854.080], ["met5", 1.600, 854.080],
+  ["met5", 3177.460, 908.480], ["met5", 1.600, 908.480], ["met5", 3177.460, 962.880], ["met5", 1.600, 962.880],
+  ["met5", 3177.460, 1017.280], ["met5", 1.600, 1017.280], ["met5", 3177.460, 1071.680], ["met5", 1.600, 1071.680],
+  ["met5", 3177.460, 1126.080], ["met5", 1.600, 1126.080], ["met5", 3177.460, 1180.480], ["met5", 1.600, 1180.480],
+  ["met5", 3177.460, 1234.880], ["met5", 1.600, 1234.880], ["met5", 3177.460, 1289.280], ["met5", 1.600, 1289.280],
+  ["met5", 3177.460, 1343.680], ["met5", 1.600, 1343.680], ["met5", 3177.460, 1398.080], ["met5", 1.600, 1398.080],
+  ["met5", 1.600, 1452.480], ["met5", 1.600, 1506.880], ["met5", 1.600, 1561.280], ["met5", 1.600, 1615.680],
+  ["met5", 1.600, 1670.080], ["met5", 1.600, 1724.480], ["met5", 1.600, 1778.880], ["met5", 1.600, 1833.280],
+  ["met5", 1.600, 1887.680], ["met5", 1.600, 1942.080], ["met5", 1.600, 1996.480], ["met5", 1.600, 2050.880],
+  ["met5", 1.600, 2105.280], ["met5", 1.600, 2159.680], ["met5", 1.600, 2214.080], ["met5", 1.600, 2268.480],
+  ["met5", 1.600, 2322.880], ["met5", 1.600, 2377.280]
+]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where top chain 3 passes from its ring-domain flops to its core-domain ones"
+
+# Register access between the ring node and the register file: a four-phase handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync.data_out_reg", "u_core_reset_sync.u_sync.first_stage_reg"]
+reason = "the core reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.u_sync.data_out_reg", "u_ring_reset_sync.u_sync.first_stage_reg"]
+reason = "the ring reset is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.core_ack_q_reg", "u_ring_node.request_q_reg"]
+reason = "request and acknowledge of the handshake, each through acq_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_write_reg", "u_ring_node.ring_address[*]_reg", "u_ring_node.ring_write_data[*]_reg"]
+to = ["u_regfile.write_q_reg", "u_regfile.address_q[*]_reg", "u_regfile.write_data_q[*]_reg"]
+reason = "the ring node loads the access before it raises the request and holds it until the acknowledge falls; the register file takes it once, on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.core_read_data_q[*]_reg", "u_regfile.core_status_q[*]_reg"]
+to = ["u_ring_node.result_data_q[*]_reg", "u_ring_node.result_unknown_reg"]
+reason = "read data and status are stable while the acknowledge is high, and the ring node takes them on its synchronized acknowledge"
+
+[[timing.macro_pin]]
+name = ["u_replay*.u_collar.g_sram.u_sram.u_macro/addr0", "u_replay*.u_collar.g_sram.u_sram.u_macro/addr1",
+        "u_replay*.u_collar.g_sram.u_sram.u_macro/wmask0", "u_score*.u_collar.g_sram.u_sram.u_macro/addr0",
+        "u_score*.u_collar.g_sram.u_sram.u_macro/addr1", "u_score*.u_collar.g_sram.u_sram.u_macro/wmask0"]
+reason = "the SRAM Liberty sets a 0.04 ns transition limit on address and mask pins that no kit cell meets; the SDC holds them to its own maximum transition"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones and the chains are stitched after placement"
+
+# Port budgets that the specification leaves to the design: clocks and resets by driver only,
+# scan ports in the functional modes, and the functional ports in scan shift at their functional values
+[[timing.port]]
+name = "clk_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sky130_fd_sc_hd__buf_2"
+
+# Scan and test ports outside scan shift, at half the period
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 6.25]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "bist"]
+input_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist"]
+input_ns = [0.0, 6.25]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+
+# Functional ports in scan shift keep their functional budgets
+[[timing.port]]
+name = "sym*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.port]]
+name = "vit*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "lock*"
+modes = ["shift"]
+output_ns = [0.0, 6.25]
+load_ff = 20
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
