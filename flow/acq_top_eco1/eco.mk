@@ -31,3 +31,66 @@ $(ECO1_BUILD)/hash/1_synth: $(ECO1_BUILD)/src/applied $(ECO1_SETUP) $(acq_top_MA
 $(ECO1_BUILD)/1_synth.v: $(ECO1_BUILD)/hash/1_synth
 	$(call run_stage,$(ECO1),synthesis,$(ECO1_BUILD)/reports/1_synth.log,BLOCK=$(ECO1) yosys -c flow/synth.tcl)
 	@cat $(ECO1_BUILD)/reports/1_synth.rpt
+
+# Registers whose next state the patch changed, and the logic to carry for them
+ECO1_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+$(ECO1_BUILD)/hash/2_cones: $(ECO1_BUILD)/1_synth.v build/acq_top/1_synth.v build/acq_top/6_final.gds \
+		flow/$(ECO1)/changed.tcl flow/$(ECO1)/clock_gate_model.v flow/$(ECO1)/netlist_json.tcl flow/$(ECO1)/cones.py FORCE
+	$(hash_inputs)
+$(ECO1_BUILD)/2_cones.json: $(ECO1_BUILD)/hash/2_cones
+	@mkdir -p $(ECO1_BUILD)/objects
+	$(call run_stage,$(ECO1),register comparison,$(ECO1_BUILD)/reports/2_changed.log,yosys -c flow/$(ECO1)/changed.tcl)
+	NETLIST_IN=$(ECO1_BUILD)/1_synth.v NETLIST_OUT=$(ECO1_BUILD)/objects/1_synth.json yosys -q -c flow/$(ECO1)/netlist_json.tcl
+	NETLIST_IN=build/acq_top/6_final.v NETLIST_OUT=$(ECO1_BUILD)/objects/1_0_final.json yosys -q -c flow/$(ECO1)/netlist_json.tcl
+	$(PYTHON) flow/$(ECO1)/cones.py $(ECO1_BUILD)/objects/1_synth.json $(ECO1_BUILD)/objects/1_0_final.json \
+	  $(ECO1_BUILD)/reports/2_changed.rpt $(ECO1_LIBERTY) $@ > $(ECO1_BUILD)/reports/2_cones.rpt
+	@head -2 $(ECO1_BUILD)/reports/2_cones.rpt
+
+# The patched logic in 1.0's final database
+$(ECO1_BUILD)/hash/3_patch: $(ECO1_BUILD)/2_cones.json build/acq_top/6_final.gds $(ECO1_SETUP) \
+		flow/$(ECO1)/patch.tcl flow/load.tcl FORCE
+	$(hash_inputs)
+$(ECO1_BUILD)/3_patch.odb: $(ECO1_BUILD)/hash/3_patch
+	$(call run_stage,$(ECO1),patch,$(ECO1_BUILD)/reports/3_patch.log,BLOCK=$(ECO1) openroad -no_init -exit flow/$(ECO1)/patch.tcl)
+	@cat $(ECO1_BUILD)/reports/3_patch.rpt
+
+# New cells legalized, scan stitched, spares
+$(ECO1_BUILD)/hash/4_place: $(ECO1_BUILD)/3_patch.odb $(ECO1_SETUP) flow/$(ECO1)/place.tcl \
+		flow/$(ECO1)/eco_procs.tcl flow/load.tcl FORCE
+	$(hash_inputs)
+$(ECO1_BUILD)/4_place.odb: $(ECO1_BUILD)/hash/4_place
+	$(call run_stage,$(ECO1),placement,$(ECO1_BUILD)/reports/4_place.log,BLOCK=$(ECO1) openroad -no_init -exit flow/$(ECO1)/place.tcl)
+	@cat $(ECO1_BUILD)/reports/4_place.rpt
+
+# Area recovered, then the changed nets routed
+$(ECO1_BUILD)/hash/5_route: $(ECO1_BUILD)/4_place.odb build/acq_top/6_final.gds $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
+		flow/$(ECO1)/route.tcl flow/$(ECO1)/eco_procs.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl \
+		flow/scenes.tcl flow/load.tcl FORCE
+	$(hash_inputs)
+$(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/hash/5_route
+	$(call run_stage,$(ECO1),routing,$(ECO1_BUILD)/reports/5_route.log,BLOCK=$(ECO1) openroad -no_init -exit flow/$(ECO1)/route.tcl)
+	@cat $(ECO1_BUILD)/reports/5_route.rpt
+
+# Repair on the ECO's own extraction
+$(ECO1_BUILD)/hash/5_1_repair: $(ECO1_BUILD)/5_route.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
+		flow/$(ECO1)/repair.tcl flow/$(ECO1)/eco_procs.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl \
+		flow/grt_layers.tcl flow/scenes.tcl flow/load.tcl FORCE
+	$(hash_inputs)
+$(ECO1_BUILD)/5_1_repair.odb: $(ECO1_BUILD)/hash/5_1_repair
+	$(call run_stage,$(ECO1),repair,$(ECO1_BUILD)/reports/5_1_repair.log,BLOCK=$(ECO1) openroad -no_init -exit flow/$(ECO1)/repair.tcl)
+	@cat $(ECO1_BUILD)/reports/5_1_repair.rpt
+
+# Final database, netlist, parasitics and GDS, by the top's own final stage
+.PHONY: final-$(ECO1)
+final-$(ECO1): $(ECO1_BUILD)/6_final.gds
+$(ECO1_BUILD)/hash/6_final: $(ECO1_BUILD)/5_1_repair.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
+		flow/finish.tcl flow/extract.tcl flow/scenes.tcl flow/load.tcl FORCE
+	$(hash_inputs)
+$(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/hash/6_final
+	$(call run_stage,$(ECO1),final stage,$(ECO1_BUILD)/reports/6_final.log,BLOCK=$(ECO1) ROUTED_DB=$(ECO1_BUILD)/5_1_repair.odb openroad -no_init -exit flow/finish.tcl)
+	@cat $(ECO1_BUILD)/reports/6_final.rpt
+
+# Hand-off views of the ECO's top, by the top's own view script
+$(ECO1)_SETUP := $(ECO1_SETUP)
+$(ECO1)_SDC := $(acq_top_SDC)
+$(eval $(call view_rules,$(ECO1)))

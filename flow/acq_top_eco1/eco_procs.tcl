@@ -1,0 +1,221 @@
+# Procedures that the ECO's steps share
+#
+# eco_figures, net_signatures and route_eco follow those of flow/eco.tcl,
+# which is a stage script of release 1.0 and stays as it is.
+
+# Worst slacks in each scene and the pins over their slew or capacitance limit
+proc eco_figures {} {
+  global scenes
+  set figures {}
+  foreach scene $scenes {
+    set scene_object [sta::find_scene $scene]
+    foreach {side kind} {max setup min hold} {
+      dict set figures ${scene}_${kind}_wns_ns \
+        [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene_object $side]]]
+      dict set figures ${scene}_${kind}_tns_ns \
+        [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]]
+    }
+  }
+  dict set figures slew_violations [sta::max_slew_violation_count]
+  dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+  return $figures
+}
+
+# Each signal net's pins with their cells, masters, places and orientations
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list PORT [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc write_signatures {path} {
+  set channel [open $path w]
+  dict for {name pins} [net_signatures] {
+    puts $channel [list $name $pins]
+  }
+  close $channel
+}
+
+proc read_signatures {path} {
+  set signatures {}
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    dict set signatures {*}$line
+  }
+  close $channel
+  return $signatures
+}
+
+# Detailed route, again after removing the wire of a net whose pin has no access point (DRT-1231)
+set access_retries 0
+proc route_eco {} {
+  global route_arguments access_retries
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin_name] || $access_retries >= 20} {
+      error $message
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: wire of [$net getName] removed for pin $pin_name, routing again"
+    incr access_retries
+  }
+}
+
+# Areas as the floorplan check counts them: cells, diodes, taps and macros
+# over the core's own outline
+proc master_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc used_area_um2 {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+
+proc core_area_um2 {} {
+  set points {}
+  foreach point [[[ord::get_db_block] getCoreAreaPolygon] getPoints] {
+    lappend points [list [ord::dbu_to_microns [$point getX]] [ord::dbu_to_microns [$point getY]]]
+  }
+  set twice 0.0
+  foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    set twice [expr {$twice + [lindex $point 0] * [lindex $next 1] - [lindex $next 0] * [lindex $point 1]}]
+  }
+  return [expr {abs($twice) / 2.0}]
+}
+
+proc dont_use {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Smaller drives of a cell's family with the same pins, smallest first
+proc smaller_masters {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> family drive]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set smaller {}
+  foreach candidate [[lindex [[ord::get_db] getLibs] 0] getMasters] {
+    if {[regexp {^(.*)_(\d+)$} [$candidate getName] -> other other_drive] && $other eq $family
+        && $other_drive < $drive && [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] eq $pins
+        && [get_lib_cells -quiet */[$candidate getName]] ne "" && ![dont_use [$candidate getName]]} {
+      lappend smaller [list [master_area $candidate] $candidate]
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $smaller] {lindex $entry 1}]
+}
+
+proc pin_setup_slack {pin} {
+  return [get_property [get_pins $pin] slack_max]
+}
+
+proc pin_slew {pin} {
+  return [get_property [get_pins $pin] slew_max]
+}
+
+proc inst_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Legalization of the given cells with every other cell locked
+# Every gap of the released layout holds fill or decap. Those near a given
+# cell's first place are removed, 15 um round it at first and further while
+# legalization finds no room; fill comes back after routing. Returns the
+# fill cells removed and the last reach in um.
+proc legalize_with_room {cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set first_places {}
+  set origins {}
+  foreach inst $cells {
+    dict set origins $inst [$inst getLocation]
+    set box [$inst getBBox]
+    dict set first_places $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set removed_fill 0
+  foreach reach_um {15 30 60 120} {
+    set reach [expr {$reach_um * $dbu}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach {cell place} $first_places {
+        lassign $place cell_x cell_y
+        if {abs($x - $cell_x) <= $reach && abs($y - $cell_y) <= $reach} {
+          odb::dbInst_destroy $inst
+          incr removed_fill
+          break
+        }
+      }
+    }
+    dict for {inst origin} $origins {
+      $inst setLocation {*}$origin
+      $inst setPlacementStatus PLACED
+    }
+    set statuses {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $first_places $inst]} {
+        dict set statuses $inst [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      }
+    }
+    set failed [catch {detailed_placement} message]
+    dict for {inst status} $statuses {
+      $inst setPlacementStatus $status
+    }
+    if {!$failed} {
+      set failed [catch {check_placement -verbose} message]
+    }
+    if {!$failed} {
+      return [list $removed_fill $reach_um]
+    }
+    puts "Legalization with fill removed within $reach_um um: $message"
+  }
+  error "no legal place for [llength $cells] cells: $message"
+}

@@ -1,0 +1,141 @@
+# ECO step 5: area recovered by downsizing cells with slack to spare, then only the changed nets routed
+#
+# The outline is frozen at 45% and the released top stands at 44.996%, so the
+# patch and the spares must be paid for. Cells that were sized up by repair
+# and now have setup slack well above the top's worst are taken down to
+# smaller drives of the same function, in place. Then every net whose pins
+# changed, moved or resized since the released database loses its wire and
+# is routed again.
+
+source flow/load.tcl
+source flow/scenes.tcl
+set stage_db $build/4_place.odb
+source flow/routed_setup.tcl
+source flow/grt_layers.tcl
+source flow/fill.tcl
+source flow/acq_top_eco1/eco_procs.tcl
+
+# 1.0's extracted parasitics, which every unchanged net keeps
+foreach scene $scenes {
+  read_spef -corner $scene build/acq_top/6_final_[dict get $scene_corner $scene].spef
+}
+set before [eco_figures]
+
+# Global routes of the whole top, so that the router follows each resize
+global_route
+global_route -start_incremental
+
+# Area budget: the target on the L core, less what stands now and what the
+# repair after routing may add
+set budget_um2 [expr {$utilization * [core_area_um2] - [used_area_um2]}]
+set repair_reserve_um2 400.0
+set recover_um2 [expr {$repair_reserve_um2 - $budget_um2}]
+puts [format "ECO area: %.1f um2 under the target, %.1f um2 to recover" $budget_um2 $recover_um2]
+
+# Downsizing, each cell checked on the timer before the next
+# A candidate is a signal cell outside the clock tree, neither register,
+# clock gate, spare nor new cell, whose output has at least
+# recover_setup_ns of setup slack in every scene. It goes to the smallest
+# drive of its family that keeps that slack, keeps its output slew under
+# recover_slew_ns and leaves hold at its pins above recover_hold_ns.
+set recover_setup_ns 3.0
+set recover_slew_ns 0.6
+set recover_hold_ns 0.1
+set new_cells {}
+set channel [open $build/reports/3_patch_added.txt r]
+foreach line [split [string trim [read $channel]] "\n"] {
+  dict set new_cells [string range $line 0 [string first " " $line]-1] 1
+}
+close $channel
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch] || [dict exists $new_cells $name]
+      || [string match spare_* $name] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set smaller [smaller_masters $master]
+  if {![llength $smaller]} {
+    continue
+  }
+  set saving [expr {[master_area $master] - [master_area [lindex $smaller 0]]}]
+  lappend candidates [list $saving $inst $smaller]
+}
+set recovered 0.0
+set resized {}
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  if {$recovered >= $recover_um2} {
+    break
+  }
+  lassign $candidate saving inst smaller
+  set original [$inst getMaster]
+  set pin "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"
+  if {[pin_setup_slack $pin] < $recover_setup_ns} {
+    continue
+  }
+  foreach master $smaller {
+    replace_cell [$inst getName] [$master getName]
+    if {[pin_setup_slack $pin] >= $recover_setup_ns && [pin_slew $pin] <= $recover_slew_ns
+        && [inst_hold_slack $inst] >= $recover_hold_ns} {
+      set recovered [expr {$recovered + [master_area $original] - [master_area $master]}]
+      lappend resized [list [$inst getName] [$original getName] [$master getName]]
+      break
+    }
+    replace_cell [$inst getName] [$original getName]
+  }
+}
+puts [format "ECO area: %.1f um2 recovered by %d resized cells" $recovered [llength $resized]]
+if {$recovered < $recover_um2} {
+  error [format "recovered %.1f of %.1f um2" $recovered $recover_um2]
+}
+set channel [open $build/reports/5_route_resized.txt w]
+foreach entry $resized {
+  puts $channel [join $entry " "]
+}
+close $channel
+write_db $build/objects/5_route_recovered.odb
+set after_recovery [eco_figures]
+
+# Wires of the nets that changed since the released database
+set rerouted 0
+set start_signatures [read_signatures $build/objects/3_patch_start_signatures.txt]
+dict for {name pins} [net_signatures] {
+  if {![dict exists $start_signatures $name] || [dict get $start_signatures $name] ne $pins} {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion.rpt
+
+# Fill, detailed route and antennas
+fill_free_sites
+set route_arguments [list -output_drc $build/reports/5_route_drc.rpt -verbose 1]
+route_eco
+set antenna_rounds [antenna_rounds route_eco]
+lassign [routed_violations $build/reports/5_route_antennas.rpt] route_violations antenna_violations
+write_db $build/5_route.odb
+
+set report [open $build/reports/5_route.rpt w]
+dict for {name value} $before {
+  puts $report "before_$name $value"
+}
+dict for {name value} $after_recovery {
+  puts $report "recovered_$name $value"
+}
+puts $report [format "budget_um2 %.1f" $budget_um2]
+puts $report [format "recovered_um2 %.1f" $recovered]
+puts $report "cells_resized [llength $resized]"
+puts $report "nets_rerouted $rerouted"
+puts $report "antenna_rounds $antenna_rounds"
+puts $report "route_violations $route_violations"
+puts $report "antenna_violations $antenna_violations"
+puts $report "seconds [stage_seconds]"
+close $report
