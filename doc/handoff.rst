@@ -33,9 +33,9 @@ parasitics are not committed, and ``views/release.sha256`` holds their checksums
    * - timing, one file a corner
      - ``views/acq_top/acq_top_<corner>.lib`` at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
      - ``flow/views.tcl``
-   * - constraints by mode
-     - ``views/acq_top/acq_top_{func,shift,bist}.sdc``
-     - copies of ``constraints/``
+   * - constraints, one file a mode and corner
+     - ``views/acq_top/acq_top_<mode>_<corner>.sdc`` for func, shift and bist at the three corners
+     - ``scripts/handoff_sdc.tcl`` (``make handoff-sdc-acq_top``)
    * - scan chain map
      - ``views/acq_top/scan_map_acq_top.txt``
      - ``scripts/scan_map.tcl``
@@ -114,6 +114,14 @@ Budgets are the specification's and count from the mean arrival of the port's cl
 own registers, not from the clock pin. The SDCs express this with ``at_mean_arrival``, which takes the
 reference pin of the register nearest that mean. Minimum delays are 0 ns on every port, and every
 input is driven by a ``sky130_fd_sc_hd__buf_2``.
+
+The SDCs in ``views/`` need no file of the sign-off tool. ``scripts/handoff_sdc.tcl`` reads a mode's
+SDC as sign-off does, on the final netlist and the parasitics of one corner, and writes the
+constraints that the timer then holds. Each reference pin is replaced by the clock's arrival there at
+that corner, so every port delay counts from the clock edge at its port and the files differ by
+corner. ``make handoff-sdc-check-acq_top`` reads each file alone in OpenSTA and compares the worst
+setup and hold slack, and the worst slack at every port, with those of the original SDC (1 ps
+tolerance).
 
 .. list-table::
    :header-rows: 1
@@ -485,8 +493,9 @@ Known limits
 - The abstract's obstructions leave the notch free, but its ``SIZE`` is still the bounding box. A
   chip floorplan that keeps other cells out of a block's box must be told to let the decoder into
   the notch.
-- The SDCs source the sign-off tool's ``at_mean_arrival``. Without that tool, give each budget as
-  ``-clock clk_core`` (or ``clk_ring``) plus the mean arrival above, one SDC for each corner.
+- The port delays of the stand-alone SDCs are numbers for this layout at each corner. A chip
+  session that changes the derates or the clock tree does not move them, as a reference pin would,
+  and they are written again from every new layout.
 - Power was measured at tt only.
 - The outline is sized for a layout growth of 1.45. Run 042's final top came out at 44.996% of its
   6,147,491 um2 L core (floorplan check on the final layout, target 45%), which leaves almost no room

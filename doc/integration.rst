@@ -19,9 +19,9 @@ density of 0.47 and repaired on the func and shift SDCs.
    * - timing, one file a corner
      - ``views/acq_bank/acq_bank_<corner>.lib`` at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
      - ``make views-acq_bank``
-   * - constraints
-     - ``views/acq_bank/acq_bank_func.sdc``, ``acq_bank_shift.sdc``
-     - copies of ``constraints/``
+   * - constraints, one file a mode and corner
+     - ``views/acq_bank/acq_bank_<mode>_<corner>.sdc`` for func and shift at the three corners
+     - ``make handoff-sdc-acq_bank``, into ``build/acq_bank/views/``
    * - chain map and pin table
      - ``views/acq_bank/scan_map_acq_bank.txt``, ``pins_acq_bank.rst``
      - ``scripts/scan_map.tcl``, ``scripts/pin_table.tcl``

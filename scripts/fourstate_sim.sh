@@ -21,19 +21,22 @@ done
 kit=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 srams=(tb/models/acq_sram_model.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
   tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv)
-for file in $kit/sky130_fd_sc_hd.v $kit/primitives.v "${srams[@]}" tests/cases/fourstate_symbols.hex designs/acq_top.json; do
+# The design description and work folder of another build of the top, such as an ECO's
+design=${FOURSTATE_DESIGN:-designs/acq_top.json}
+export FOURSTATE_DESIGN=$design
+for file in $kit/sky130_fd_sc_hd.v $kit/primitives.v "${srams[@]}" tests/cases/fourstate_symbols.hex $design; do
   [ -f $file ] || fail "$file is missing"
 done
 
-work=build/fourstate
+work=${FOURSTATE_WORK:-build/fourstate}
 mkdir -p $work
 start=$(date +%s)
 
 # Flat netlist, again whenever the RTL or the synthesis script changed
 netlist=$work/acq_top_flat.v
-inputs=$(python3 -c 'import json; print(" ".join(json.load(open("designs/acq_top.json"))["files"]))') \
-  || fail "designs/acq_top.json unreadable"
-sha256sum designs/acq_top.json scripts/fourstate_synth.tcl $inputs > $work/inputs.new || fail "RTL files missing"
+inputs=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design) \
+  || fail "$design unreadable"
+sha256sum $design scripts/fourstate_synth.tcl $inputs > $work/inputs.new || fail "RTL files missing"
 if [ ! -f $netlist ] || ! cmp -s $work/inputs.new $work/inputs.sha256; then
   rm -f $netlist $work/inputs.sha256
   FOURSTATE_NETLIST=$netlist timeout 1200 yosys -c scripts/fourstate_synth.tcl > $work/synth.log 2>&1 \

@@ -13,7 +13,7 @@ foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 }
 
 # RTL as the design description lists it
-set channel [open designs/acq_top.json r]
+set channel [open $::env(FOURSTATE_DESIGN) r]
 set design [json::json2dict [read $channel]]
 close $channel
 read_slang --top acq_top --ignore-assertions {*}[dict get $design files]

@@ -1,0 +1,3 @@
+
+# fails: source
+source /opt/signoff/sdc.tcl
