@@ -94,6 +94,10 @@ own-checks-eco1: final-acq_top_eco1
 	  openroad -no_init -no_splash -exit scripts/scan_map.tcl
 	scripts/scan_shift_sim.sh acq_top --db build/acq_top_eco1/6_final.odb --bank-db build/acq_bank/6_final.odb
 	FOURSTATE_DESIGN=designs/acq_top_eco1.json FOURSTATE_WORK=build/fourstate_eco1 scripts/fourstate_sim.sh
+	scripts/long_bench.sh designs/acq_top_eco1.json +test=saturation
+	@if scripts/long_bench.sh designs/acq_top_eco1.json +test=no_such_test > /dev/null; then \
+	  echo "long bench passed a run with no test"; exit 1; \
+	fi
 	@mkdir -p build/flat_timing_eco1
 	set -o pipefail; FLAT_TIMING_TOP=build/signoff/acq_top_eco1 FLAT_TIMING_OUT=build/flat_timing_eco1 \
 	  FLAT_TIMING_JOBS=$(FLAT_TIMING_JOBS) sta -no_init -no_splash -exit scripts/flat_timing.tcl \

@@ -194,6 +194,14 @@ Lock control keeps each carrier in SEARCH, LOCKED or HELD. On a lock it starts t
 and ``LOSS_WINDOWS`` consecutive windows above ``LOSS_THRESHOLD`` return the carrier to SEARCH with a
 restart. A restart command does the same. HELD is the state during BIST.
 
+From release 1.1 the register file counts each carrier's losses of lock in ``LOSS_COUNT<c>``. Only a
+return from LOCKED to SEARCH after ``LOSS_WINDOWS`` bad windows counts. A restart command, a twin swap,
+a BIST hold and a replay overflow do not. The count holds at 255, and a write to its address or the core
+reset clears it. A loss in the same cycle as the clearing write is counted after the clear, so the count
+reads 1, and a loss that meets a restart command is counted. A loss that meets a BIST hold is not,
+because the carrier goes to HELD. Each count has its own clock gate, enabled by the clear or the
+carrier's loss, in the same cell and scan-enable wiring as the rest of the top.
+
 A restart stops the replay, clears the bank (through its ``ctl_restart``), the replay writer's pointers,
 the carrier's valid windows and the sticky flags. The restart travels beside the symbols, through the same
 pipeline stages, from the symbol input to both the bank and the replay writer, so both clear their period

@@ -7,6 +7,34 @@ synth = "build/acq_top_eco1/1_synth.v"
 odb = "build/acq_top_eco1/6_final.odb"
 gds = "build/acq_top_eco1/6_final.gds"
 
+# Release 1.0's final top, which the ECO edits in place
+[frozen]
+start = "build/acq_top/6_final.odb"
+keep = ["ports", "pins", "outline", "placement"]
+
+# Targets of the ECO itself, set from the patched synthesis before the ECO ran:
+# the register comparison carries 214 gates and 36 registers and sweeps 57
+# cells of the old read path (flow/acq_top_eco1/cones.py on the placed test copy)
+[[goal]]
+figure = "cells_added"
+max = 560
+# 250 carried cells, 192 spares and their ties, and up to 118 cells that repair may add
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+# no cell of 1.0 moves: every step legalizes with the others locked
+
+[[goal]]
+figure = "cells_resized"
+max = 1200
+# the area that the patch and spares add is paid for by downsizing, about 3 um2 a cell
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+# the patch's own nets and each downsized cell's two or three nets
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acq_top_func.sdc"]
@@ -203,3 +231,11 @@ input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
+
+# Lock-loss counts held at 255: about 600,000 cycles, too long for the bench's own runs.
+# It counts for coverage and mutants; make own-checks-eco1 also runs it alone (scripts/long_bench.sh).
+[[extra_bench]]
+top = "acq_tb"
+files = ["build/acq_top_eco1/src/tb/acq_tb_pkg.sv", "build/acq_top_eco1/src/tb/acq_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=saturation"]
