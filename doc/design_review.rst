@@ -191,3 +191,42 @@ test that shows it.
        of an earlier outline.
      - Layout growth 1.45 from the measured 1.439; doc/integration.rst read again from the final bank.
      - floorplan check on run 041's final databases; doc/integration.rst
+
+Release 1.0 review
+------------------
+
+Release 1.0 was read again for what chip integration and a late change would meet. Each row gives the
+case, its fix and the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - shown by
+   * - E1
+     - The hand-off SDCs in ``views/`` sourced the sign-off tool's helper from its install path
+       (``source /opt/signoff/sdc.tcl`` and ``at_mean_arrival``), so an integrator without that tool
+       could not read them.
+     - ``scripts/handoff_sdc.tcl`` writes one SDC a mode and corner with every reference-pin budget
+       resolved to a number and each exception's comment kept; ``scripts/check_handoff_sdc.tcl`` reads
+       each in a fresh OpenSTA session with only the netlist, Liberty and parasitics, refuses a
+       ``source`` line, and compares worst setup, hold and every port's slack with the original
+       constraints. The sign-off SDCs in ``constraints/`` are unchanged.
+     - ``make handoff-sdc-check-acq_bank``, ``-acq_top`` and ``-acq_top_eco1`` (within 0.1 ps of the
+       original constraints on both 1.0 levels); ``make handoff-sdc-bad``: the four cases in
+       ``tests/cases/handoff_sdc_bad/`` each fail their own item
+   * - E2
+     - The README and the release notes named release 1.0 by the tag ``v1.0``, and no tag reaches the
+       project's repository.
+     - Each release is named by its commit in the README and in doc/release_notes.rst.
+     - README, doc/release_notes.rst
+   * - E3
+     - Release 1.0 has no spare cells, and its top stands at 44.996% of the 45% target, so a late
+       change has neither spares for a metal-only fix nor area for new logic.
+     - The first functional ECO (release 1.1) pays for its logic and a spare set in each logic region
+       by downsizing cells with setup slack to spare, and doc/handoff.rst lists the spares and the
+       area left.
+     - run 044 (``runs/044-eco1-loss-count.rst``); floorplan check on the ECO's final database

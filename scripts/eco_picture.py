@@ -1,6 +1,6 @@
 # Picture of the region that an ECO changed, with its cells marked, run as:
 #   klayout -zz -r scripts/eco_picture.py -rd gds=GDS -rd boxes=TXT -rd png=PNG [-rd width=900]
-# TXT holds one cell a line: kind (new or spare), then its box in um.
+# TXT holds one cell a line: kind (new or spare), then its box in um. The picture frames the new cells.
 import pya
 
 gds = gds  # noqa: F821 (set by -rd)
@@ -24,10 +24,13 @@ with open(boxes) as handle:
     for line in handle:
         kind, *corners = line.split()
         box = pya.DBox(*[float(value) for value in corners])
-        top.shapes(marks[kind][0]).insert(box)
-        window = box if window is None else window + box
+        # Marks of at least 6 um, so that a cell shows at the picture's scale
+        mark = box.enlarged(max(0.0, (6.0 - box.width()) / 2), max(0.0, (6.0 - box.height()) / 2))
+        top.shapes(marks[kind][0]).insert(mark)
+        if kind == "new":
+            window = box if window is None else window + box
 if window is None:
-    raise SystemExit(f"{boxes}: no cells")
+    raise SystemExit(f"{boxes}: no new cells")
 
 # Cells' local interconnect and met1 in grey under the marks
 view.clear_layers()

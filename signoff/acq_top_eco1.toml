@@ -239,3 +239,9 @@ top = "acq_tb"
 files = ["build/acq_top_eco1/src/tb/acq_tb_pkg.sv", "build/acq_top_eco1/src/tb/acq_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=saturation"]
+
+# Faults of the ECO: its patch lives in the patched copy under build/acq_top_eco1/src
+[[fault]]
+name = "eco1_clear_wins"
+patch = "tests/faults/eco1_clear_wins.patch"
+fails = "bench"

@@ -90,7 +90,20 @@ $(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/hash/6_final
 	$(call run_stage,$(ECO1),final stage,$(ECO1_BUILD)/reports/6_final.log,BLOCK=$(ECO1) ROUTED_DB=$(ECO1_BUILD)/5_1_repair.odb openroad -no_init -exit flow/finish.tcl)
 	@cat $(ECO1_BUILD)/reports/6_final.rpt
 
-# Hand-off views of the ECO's top, by the top's own view script
-$(ECO1)_SETUP := $(ECO1_SETUP)
-$(ECO1)_SDC := $(acq_top_SDC)
-$(eval $(call view_rules,$(ECO1)))
+# Hand-off views of the ECO's top, by the top's own view script, named after its module
+.PHONY: views-$(ECO1)
+views-$(ECO1): $(ECO1_BUILD)/views/acq_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_BUILD)/views/acq_top_$(corner).lib)
+
+$(ECO1_BUILD)/hash/views: $(ECO1_BUILD)/6_final.gds $(ECO1_SETUP) $(acq_top_SDC) flow/views.tcl flow/load.tcl FORCE
+	$(hash_inputs)
+$(ECO1_BUILD)/views/acq_top.lef: $(ECO1_BUILD)/hash/views
+	$(call run_stage,$(ECO1),abstract,$(ECO1_BUILD)/reports/views_lef.log,BLOCK=$(ECO1) VIEW=lef openroad -no_init -exit flow/views.tcl)
+$(ECO1_BUILD)/views/acq_top_%.lib: $(ECO1_BUILD)/hash/views
+	$(call run_stage,$(ECO1),view $*,$(ECO1_BUILD)/reports/views_$*.log,BLOCK=$(ECO1) VIEW=lib CORNER=$* openroad -no_init -exit flow/views.tcl)
+
+# Picture of the changed region, new cells red and spares blue, for the run record
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_BUILD)/6_final.gds
+	BLOCK=$(ECO1) openroad -no_init -no_splash -exit flow/$(ECO1)/picture_boxes.tcl
+	klayout -zz -r scripts/eco_picture.py -rd gds=$(ECO1_BUILD)/6_final.gds \
+	  -rd boxes=$(ECO1_BUILD)/reports/6_final_eco_boxes.txt -rd png=$(ECO1_BUILD)/reports/eco1_region.png

@@ -101,7 +101,9 @@ proc used_area_um2 {} {
 
 proc core_area_um2 {} {
   set points {}
-  foreach point [[[ord::get_db_block] getCoreAreaPolygon] getPoints] {
+  set vector [[[ord::get_db_block] getCoreAreaPolygon] getPoints]
+  for {set index 0} {$index < [$vector size]} {incr index} {
+    set point [$vector get $index]
     lappend points [list [ord::dbu_to_microns [$point getX]] [ord::dbu_to_microns [$point getY]]]
   }
   set twice 0.0
@@ -127,7 +129,11 @@ proc smaller_masters {master} {
   }
   set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
   set smaller {}
-  foreach candidate [[lindex [[ord::get_db] getLibs] 0] getMasters] {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    lappend masters {*}[$lib getMasters]
+  }
+  foreach candidate $masters {
     if {[regexp {^(.*)_(\d+)$} [$candidate getName] -> other other_drive] && $other eq $family
         && $other_drive < $drive && [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] eq $pins
         && [get_lib_cells -quiet */[$candidate getName]] ne "" && ![dont_use [$candidate getName]]} {

@@ -82,7 +82,8 @@ proc nearest {nets point} {
   return $best
 }
 
-# Clock port behind a register, through buffers and clock gates
+# Clock port behind a register through buffers alone, or "" where a clock
+# gate or any other cell stands in the way
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -95,14 +96,10 @@ proc clock_port {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || ![is_buffer $driver]} {
       return ""
     }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    set net [$input getNet]
+    set net [[$driver findITerm A] getNet]
   }
   return ""
 }

@@ -146,6 +146,7 @@ proc smallest_master {family} {
 
 # Each region's set at the middle of its registers, tied low by a tie cell of its own
 set spares {}
+set region_spares {}
 set low_master [$db findMaster sky130_fd_sc_hd__conb_1]
 dict for {region patterns} $spare_regions {
   set xs {}
@@ -188,6 +189,7 @@ dict for {region patterns} $spare_regions {
   foreach inst [lrange $spares $first end] {
     $inst setLocation $x $y
   }
+  dict set region_spares $region [lrange $spares $first end]
 }
 foreach inst $spares {
   $inst setPlacementStatus PLACED
@@ -195,6 +197,48 @@ foreach inst $spares {
 global_connect
 foreach inst $spares {
   $inst setDoNotTouch 1
+}
+
+# First places spread out
+# The patch's first places gather at a few points, and legalized there the
+# 250 cells packed into the fill round the register file, where the routed
+# top has no free tracks: global routing overflowed 1,490 times within
+# 300 um of it and detailed routing stalled at 7,177 violations after three
+# passes. Each group is laid on a grid in the order of its first places, x
+# into columns and y into rows, at a pitch that gives its cells a fifth of
+# the grid's area.
+proc spread_cells {cells density} {
+  set count [llength $cells]
+  if {$count < 2} {
+    return
+  }
+  set area 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    set area [expr {$area + [cell_area [$inst getMaster]]}]
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set columns [expr {int(ceil(sqrt($count)))}]
+  set rows [expr {int(ceil(double($count) / $columns))}]
+  set pitch [expr {round(sqrt($area / $count / $density) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set left [expr {round($sum_x / $count - $pitch * ($columns - 1) / 2.0)}]
+  set bottom [expr {round($sum_y / $count - $pitch * ($rows - 1) / 2.0)}]
+  set by_x [lsort -integer -index 1 [lmap inst $cells {list $inst {*}[$inst getLocation]}]]
+  for {set column 0} {$column < $columns} {incr column} {
+    set members [lrange $by_x [expr {$column * $rows}] [expr {($column + 1) * $rows - 1}]]
+    set row 0
+    foreach entry [lsort -integer -index 2 $members] {
+      [lindex $entry 0] setLocation [expr {$left + $column * $pitch}] [expr {$bottom + $row * $pitch}]
+      incr row
+    }
+  }
+}
+spread_cells $new_cells 0.2
+dict for {region cells} $region_spares {
+  spread_cells $cells 0.2
 }
 
 # New cells and spares legalized, every other cell locked
@@ -285,7 +329,9 @@ dict for {anchor flops} $anchors {
   set order [dict get $members $chain]
   set member [lindex $order $index 0]
   lassign [lindex $order [expr {$index + 1}]] successor through
-  set previous_net [[$member findITerm Q] getNet]
+  # The first new flop reads what the successor read, which may be a hold
+  # buffer's copy of the member's output, so that buffer keeps its load.
+  set previous_net $through
   set point [location $member]
   set remaining $flops
   while {[llength $remaining]} {

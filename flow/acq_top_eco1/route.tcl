@@ -21,8 +21,28 @@ foreach scene $scenes {
 }
 set before [eco_figures]
 
-# Global routes of the whole top, so that the router follows each resize
-global_route
+# Wires of the nets that the patch and placement steps changed
+proc remove_changed_wires {reference} {
+  set count 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $reference $name] || [dict get $reference $name] ne $pins} {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr count
+    }
+  }
+  return $count
+}
+set rerouted_patch [remove_changed_wires [read_signatures $build/objects/3_patch_start_signatures.txt]]
+
+# Global routes of the nets without wires, so that the router follows each resize
+# Routed wires use up the tracks round the new cells, so some gcells there
+# have none left (1,259 overflow on 258 new nets in the first trial). The
+# global routes go on with that overflow, and detailed routing, which may
+# move other nets' wires, settles it.
+global_route -allow_congestion -congestion_report_file $build/reports/5_route_congestion_new.rpt
 global_route -start_incremental
 
 # Area budget: the target on the L core, less what stands now and what the
@@ -31,6 +51,27 @@ set budget_um2 [expr {$utilization * [core_area_um2] - [used_area_um2]}]
 set repair_reserve_um2 400.0
 set recover_um2 [expr {$repair_reserve_um2 - $budget_um2}]
 puts [format "ECO area: %.1f um2 under the target, %.1f um2 to recover" $budget_um2 $recover_um2]
+
+# Pin spread of a cell's nets, which are routed again once it is resized
+proc cell_net_span {inst} {
+  set span 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set span [expr {$span + [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]}]
+  }
+  return $span
+}
 
 # Downsizing, each cell checked on the timer before the next
 # A candidate is a signal cell outside the clock tree, neither register,
@@ -41,12 +82,30 @@ puts [format "ECO area: %.1f um2 under the target, %.1f um2 to recover" $budget_
 set recover_setup_ns 3.0
 set recover_slew_ns 0.6
 set recover_hold_ns 0.1
+# Each resized cell's nets are routed again among routed ones: the first
+# trial took the largest savings, 138 long-wire buffers, and their long nets
+# met full gcells all along (13,112 violations after the first pass of
+# detailed routing). Cells whose nets span at most recover_span_um go
+# first, ranked by area saved per um of their nets.
+set recover_span_um 150.0
 set new_cells {}
 set channel [open $build/reports/3_patch_added.txt r]
 foreach line [split [string trim [read $channel]] "\n"] {
   dict set new_cells [string range $line 0 [string first " " $line]-1] 1
 }
 close $channel
+# Cells round the patch are left alone, because their nets would be routed
+# again where the new ones already crowd the tracks.
+set margin [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set xs {}
+set ys {}
+dict for {name flag} $new_cells {
+  lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set patch_box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -63,11 +122,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![llength $smaller]} {
     continue
   }
+  lassign [$inst getLocation] x y
+  lassign $patch_box x_min y_min x_max y_max
+  if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+    continue
+  }
   set saving [expr {[master_area $master] - [master_area [lindex $smaller 0]]}]
-  lappend candidates [list $saving $inst $smaller]
+  set span [cell_net_span $inst]
+  if {$span <= $recover_span_um} {
+    lappend candidates [list [expr {$saving / ($span + 20.0)}] $inst $smaller]
+  }
 }
+set signatures_before_recovery [net_signatures]
 set recovered 0.0
 set resized {}
+puts "ECO area: [llength $candidates] candidates"
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   if {$recovered >= $recover_um2} {
     break
@@ -101,19 +170,10 @@ close $channel
 write_db $build/objects/5_route_recovered.odb
 set after_recovery [eco_figures]
 
-# Wires of the nets that changed since the released database
-set rerouted 0
-set start_signatures [read_signatures $build/objects/3_patch_start_signatures.txt]
-dict for {name pins} [net_signatures] {
-  if {![dict exists $start_signatures $name] || [dict get $start_signatures $name] ne $pins} {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion.rpt
+# Wires of the nets whose cells were resized
+set rerouted_recovery [remove_changed_wires $signatures_before_recovery]
+set rerouted [expr {$rerouted_patch + $rerouted_recovery}]
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_route_congestion.rpt
 
 # Fill, detailed route and antennas
 fill_free_sites
