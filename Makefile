@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci own-checks-eco1 floorplan-check-final formal path-excerpt-bad model-test taps taps-check signoff-quick signoff-early floorplan-check floorplan-check-bad signoff own-checks release clean
+.PHONY: all ci signoff-1.0 own-checks-eco1 floorplan-check-final formal path-excerpt-bad model-test taps taps-check signoff-quick signoff-early floorplan-check floorplan-check-bad signoff own-checks release clean
 
 all: place-acq_top
 
@@ -75,12 +75,16 @@ ci: model-test taps-check path-excerpt-bad formal signoff-quick place-acq_bank s
 # Whole sign-off from a clean checkout: both levels to GDS, the command on each, then our own checks.
 # SIGNOFF_FLAGS=--release applies the release bars (the release-only fault runs, nothing may be open).
 SIGNOFF_FLAGS ?=
-signoff: final-acq_bank views-acq_bank final-acq_top views-acq_top final-acq_top_eco1 views-acq_top_eco1
+signoff: signoff-1.0
+	$(MAKE) final-acq_top_eco1 views-acq_top_eco1
+	signoff run signoff/acq_top_eco1.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/acq_top_eco1
+	$(MAKE) own-checks-eco1
+
+# Release 1.0's two levels alone, which the ECO's top starts from
+signoff-1.0: final-acq_bank views-acq_bank final-acq_top views-acq_top
 	signoff run signoff/acq_bank.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/acq_bank
 	signoff run signoff/acq_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/acq_top
-	signoff run signoff/acq_top_eco1.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/acq_top_eco1
 	$(MAKE) own-checks SCAN_STAGE=6_final
-	$(MAKE) own-checks-eco1
 
 own-checks:
 	$(MAKE) scan-map-acq_bank scan-map-acq_top scan-sim-acq_bank scan-sim-acq_top

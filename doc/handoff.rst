@@ -7,11 +7,13 @@ integration notes), six SRAMs, one MBIST controller and four scan chains of its 
 with the Viterbi decoder in its northeast notch, feeds its met5 supply straps from the west and east
 die edges, and reaches its registers over the ring.
 
-Every figure on this page comes from run 042 (release 1.0) unless the text names another run; the
-bank is run 039's, unchanged since. Both levels are signed off: the bank's sign-off run gave SIGNOFF
+This page describes release 1.0 (commit 96f4292), the release to integrate. Release 1.1, which adds
+the lock-loss counts as an ECO of this top, is not finished (see Release 1.1 below). Every figure on
+this page comes from run 042 (release 1.0) unless the text names another run; the bank is run 039's,
+unchanged since. Both levels are signed off: the bank's sign-off run gave SIGNOFF
 PASS (30 checks, with the release bars), and the top's gave SIGNOFF PASS with 32 checks passed
 (``frozen`` and ``record`` do not apply). The top's figures come from that run's report, on the final
-database whose layout, netlist and parasitics ``views/release.sha256`` lists, and from the views
+database whose layout, netlist and parasitics ``views/release-1.0.sha256`` lists, and from the views
 written from that database. The project's own checks pass on the same build, flat timing across both
 levels among them.
 
@@ -19,7 +21,7 @@ Views
 -----
 
 The views that can be read as text are committed under ``views/``. The layouts, netlists and
-parasitics are not committed, and ``views/release.sha256`` holds their checksums as run 042 built them.
+parasitics are not committed, and ``views/release-1.0.sha256`` holds their checksums as run 042 built them.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +54,9 @@ checkout:
 .. code-block:: text
 
    make signoff          both levels to GDS, the sign-off command on each, the project's own checks
-   make release          views of both levels under build/release/
-   make handoff-views    copies them into views/, writes the pin tables and views/release.sha256
+   make release-1.0      views of both levels under build/release-1.0/
+   make handoff-views HANDOFF_RELEASE=1.0
+                         copies them into views/, writes the pin tables and views/release-1.0.sha256
 
 ``make handoff-views HANDOFF_BUILD=folder`` reads another build folder (for example a kept copy of a
 signed-off build) instead of ``build``. Each LEF and Liberty file carries a first line from
@@ -61,6 +64,40 @@ signed-off build) instead of ``build``. Each LEF and Liberty file carries a firs
 in ``views/`` were written by ``make handoff-views`` from run 042's final databases after the top's
 final ECO, and the top's sign-off ``rebuilt`` check found its committed abstract and Liberty views
 equal to the build's.
+
+Release 1.1
+-----------
+
+Release 1.1 is the first functional ECO of this top: ``LOSS_COUNT<c>`` (doc/interface.rst) and a set
+of spare cells in each logic region, paid for by downsizing cells with setup slack to spare, inside
+the frozen outline (record ``runs/044-eco1-loss-count.rst``). Its routing does not converge yet, so it
+has no final database or views. The spares it places, 26 a region, are named
+``spare_<region>_<family>_<n>`` with a tie cell ``spare_<region>_tie`` whose low output holds their
+inputs, and can be found with ``get_cells spare_*``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - registers it serves
+     - spares
+   * - ``register_file``
+     - ``u_regfile``, ``u_ring_node``
+     - 3 ``sdfrtp_1``, 8 ``nand2_1``, 5 ``inv_1``, 4 ``o21ai_0``, 3 ``nor2_1``, 1 ``nand3_1``,
+       1 ``a21oi_1``, 1 ``xor2_1``
+   * - ``lock_control``
+     - ``u_lock0`` to ``u_lock3``, ``u_arbiter``, the lock outputs
+     - the same set
+   * - ``score0``, ``score1``
+     - ``u_score0``, ``u_score1``
+     - the same set each
+   * - ``replay0`` to ``replay3``
+     - each replay's reader and depuncturer
+     - the same set each
+
+Release 1.0 stands at 44.996% of its 45% and has no spare cell. Once the ECO pays for its logic and
+spares, its floorplan check gives the area that is left; the recovery keeps 400 um2 for the repair
+after routing, and any of it that repair does not use is the area left for a later change.
 
 Outline and pins
 ----------------

@@ -1,17 +1,37 @@
-Quarteira-ACQ release 1.0
-=========================
+Quarteira-ACQ release notes
+===========================
 
-Release 1.0 of ``acq_top``, the blind code-rate, puncture and phase acquisition unit of a four-carrier
-satellite demodulator, as a hard block for sky130 (sky130_fd_sc_hd) at 80 MHz: the L-shaped top level
-with four hardened channel banks (``acq_bank``), six SRAMs, MBIST over the register ring and scan. The
-release is tag ``v1.0``. Its layouts, netlists and parasitics are those of run 042 (record
+Each release is named by its commit.
+
+Release 1.1 (not released)
+--------------------------
+
+Release 1.1 adds ``LOSS_COUNT<c>`` at ring address 0x18 + c, each carrier's count of lock losses
+(doc/interface.rst, Lock-loss counts), and raises ``ID`` to 0x41435102. It is a functional ECO on
+release 1.0's routed top, with a spare set in each of the top's eight logic regions, and the banks keep
+their 1.0 databases and views. Its record is ``runs/044-eco1-loss-count.rst``.
+
+The patched design passes the bench (with the new tests), coverage (99.0% of lines, 98.8% of branches),
+mutants (29 of 30 and 19 of 20) and its fault on the sign-off command, and the long saturation run.
+Its layout is not finished: detailed routing of the ECO's changed nets stalls, so there is no final
+database, GDS, sign-off or views yet, and ``signoff/pending`` lists every sign-off check that needs
+them. Until then release 1.0 is the one to integrate.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 96f4292, with ``acq_top``, the blind code-rate, puncture and phase acquisition
+unit of a four-carrier satellite demodulator, as a hard block for sky130 (sky130_fd_sc_hd) at 80 MHz: the L-shaped top level
+with four hardened channel banks (``acq_bank``), six SRAMs, MBIST over the register ring and scan. Its
+layouts, netlists and parasitics are those of run 042 (record
 ``runs/042-top-boundary-trim.rst``), built from the flow of 7cc18d4. A clean checkout of 7cc18d4 built
 them again in run 043 (record ``runs/043-release-clean-checkout.rst``): the same databases and
-netlists byte for byte, and the same GDS and SPEF but for their date stamps. The tag's commit adds
-records and documents only.
+netlists byte for byte, and the same GDS and SPEF but for their date stamps. Commit 96f4292 adds
+records and documents only. Run 044 rebuilt both levels from a later commit with
+``make final-acq_bank final-acq_top``: both netlists again equal the checksums below.
 
 Content
--------
+~~~~~~~
 
 - RTL (``rtl/``), frozen; the last commit that changed it is c020993. The reference model
   (``model/``), the bench (``tb/``), and the specification, interface and hand-off pages (``doc/``).
@@ -24,7 +44,7 @@ Content
   block is in doc/handoff.rst, and the bank's integration notes in doc/integration.rst.
 
 Sign-off
---------
+~~~~~~~~
 
 Run 042, on the build whose files are listed below:
 
@@ -49,16 +69,18 @@ ss against 250 ps). Run 043's clean checkout repeated all of it with the release
 (``make signoff SIGNOFF_FLAGS=--release``), every main figure within the record's tolerance.
 
 Views and checksums
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Committed under ``views/``, each with the line of the generator that wrote it: the abstract LEF of
 each level, Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (one ``flow/views.tcl`` session a
-corner), the mode SDCs, the chain maps (``scripts/scan_map.tcl`` on the final databases) and the pin
+corner), one stand-alone SDC a mode and corner (``scripts/handoff_sdc.tcl``, added after the
+release for review finding E1; the release itself had copies of the mode SDCs that sourced the
+sign-off tool's helper), the chain maps (``scripts/scan_map.tcl`` on the final databases) and the pin
 tables (``scripts/pin_table.tcl``). The sign-off ``rebuilt`` check of each level compares the
 committed LEF and Liberty with the ones just built.
 
-Layouts, netlists and parasitics are not committed. ``make release`` writes them under
-``build/release/``, and ``views/release.sha256`` holds their checksums (``make handoff-views``). The
+Layouts, netlists and parasitics are not committed. ``make release-1.0`` writes them under
+``build/release-1.0/`` (``make release-1.0``), and ``views/release-1.0.sha256`` holds their checksums (``make handoff-views``). The
 GDS and SPEF files carry their date of writing, so a rebuild gives other checksums for them; compare a
 rebuilt GDS with ``strmcmp`` and a SPEF without its ``*DATE`` line, as run 043 did. The netlists'
 checksums hold:
@@ -90,15 +112,16 @@ checksums hold:
      - ``b870d564948812c49142796a8287b4e2460218dd5f1ec01b273be957a52bb1e5``
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 Each is in doc/handoff.rst, Known limits, with its figures.
 
 - The SRAMs have typical (TT, 1.8 V, 25 C) views only, read at every corner with a 10% derate, so
   slack on SRAM paths, their power and the IR drop near them are estimates. Each SRAM counts 10 mW.
 - Power was measured at tt only.
-- The SDCs source the sign-off tool's ``at_mean_arrival``; without that tool each budget must be
-  given against the mean arrivals that doc/handoff.rst lists, one SDC a corner.
+- The SDCs of the release sourced the sign-off tool's ``at_mean_arrival``. Since then ``views/`` holds
+  stand-alone SDCs written from the same final databases (review finding E1), one a mode and corner,
+  each checked in OpenSTA against the original constraints.
 - The abstract's ``SIZE`` is the bounding box; its obstructions leave the notch free.
 - The outline holds the final top at 44.996% of its L core against 45%, with almost no room to grow.
 - Only scan shift is simulated: no capture patterns, no fault coverage, no simulation with cell

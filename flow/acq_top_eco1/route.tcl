@@ -177,7 +177,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 
 # Fill, detailed route and antennas
 fill_free_sites
-set route_arguments [list -output_drc $build/reports/5_route_drc.rpt -verbose 1]
+# Markers after every pass, so that a stalled route shows where it stalls
+set route_arguments [list -output_drc $build/reports/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 route_eco
 set antenna_rounds [antenna_rounds route_eco]
 lassign [routed_violations $build/reports/5_route_antennas.rpt] route_violations antenna_violations

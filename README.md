@@ -8,37 +8,50 @@ one pair per cycle. It is built in sky130 (sky130_fd_sc_hd) for 80 MHz at ss, 1.
 L-shaped top level `acq_top` with four hardened channel banks `acq_bank`, six SRAMs, memory BIST and
 scan.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tag `v1.0`; its notes are [doc/release_notes.rst](doc/release_notes.rst). Its layouts,
-netlists and parasitics are those of run 042 (record [runs/042-top-boundary-trim.rst](runs/042-top-boundary-trim.rst)),
-built from the flow of 7cc18d4. A clean checkout of 7cc18d4 then ran `make signoff SIGNOFF_FLAGS=--release`
-and `make release` (run 043, [runs/043-release-clean-checkout.rst](runs/043-release-clean-checkout.rst)):
-SIGNOFF PASS on both levels with the release bars, every main figure within the record's tolerance
-of run 042's, the project's own checks passing, and the same databases and netlists byte for byte
-(the GDS and SPEF files differ only in their date stamps). The tag's commit adds records and
-documents only. `signoff/pending` is empty.
+**Release 1.0** is commit 96f4292; its notes are [doc/release_notes.rst](doc/release_notes.rst). Its
+layouts, netlists and parasitics are those of run 042 (record [runs/042-top-boundary-trim.rst](runs/042-top-boundary-trim.rst)),
+built from the flow of 7cc18d4, and a clean checkout of 7cc18d4 reproduced them in run 043
+([runs/043-release-clean-checkout.rst](runs/043-release-clean-checkout.rst)) with SIGNOFF PASS on both
+levels under the release bars. `make final-acq_bank final-acq_top` and `make release-1.0` still build
+it: in this commit's build (run 044) both final netlists matched `views/release-1.0.sha256` byte for
+byte, the bank and the 1.0 top passed the sign-off command again (the top's `rebuilt` check in a run of
+its own once its views were built), and the project's own checks passed.
+
+**Release 1.1 is not signed off.** It adds the lock-loss counts `LOSS_COUNT<c>` (doc/interface.rst,
+Lock-loss counts) as a functional ECO on 1.0's routed top, with spare cells in each logic region
+([runs/044-eco1-loss-count.rst](runs/044-eco1-loss-count.rst)). The patch, its bench and model, and
+the ECO's steps from synthesis to routing are in place (`eco/acq_top_eco1/`, `flow/acq_top_eco1/`,
+`signoff/acq_top_eco1.toml`); the patched design passes the bench, coverage, mutants and its fault
+on the sign-off command, and the long saturation run. Detailed routing of the ECO's changed nets
+stalls at about 4,200 violations, so the ECO has no final database, and every sign-off check that
+needs one stands in `signoff/pending`.
 
 What is closed:
 
-- Both levels pass the whole sign-off command with the release bars: the channel bank and the top
-  (32 checks, among them the die-area goal, the committed views (`rebuilt`) and the project's own
-  faults, the release-only one included), in run 042's build and again in run 043's clean checkout.
-- The project's own checks pass on the same build: scan shift simulation of all 20 chains on the final
-  netlists, the four-state reset simulation, the floorplan and scan check on the placed and the final
-  layouts, the bank's port-register spread, and flat timing across the hierarchy, including the 250 ps
-  bank-boundary skew that runs 039 to 041 missed (run 042: 109 to 178 ps at ss against 250).
-- The closure review (doc/design_review.rst, C1 to C9) and the hand-off (doc/handoff.rst,
-  doc/integration.rst, `views/`).
+- Release 1.0: both levels pass the whole sign-off command, with the release bars in run 043's clean
+  checkout, and the project's own checks pass (scan shift through all 20 chains, four-state reset,
+  floorplan and scan check, bank port-register spread, flat timing with 109 to 178 ps of
+  bank-boundary skew against 250 ps).
+- The review of 1.0 (doc/design_review.rst, E1 to E3): the hand-off SDCs in `views/` now stand
+  alone, one a mode and corner with every budget resolved, each checked in OpenSTA against the
+  original constraints (E1); releases are named by commit (E2).
+- The ECO's function: `signoff run signoff/acq_top_eco1.toml --only lock,design,bench,coverage,mutants,faults`
+  passes (coverage 99.0% lines and 98.8% branches, mutants 29/30 and 19/20, fault `eco1_clear_wins`
+  caught), and CI runs its lock, design and bench checks.
 
-What is open (none of it a sign-off item):
+What is open:
 
+- Release 1.1's layout (review E3): routing, then repair, the final stage, sign-off of
+  `acq_top_eco1` and the project's own checks on it, its views and the release notes' 1.1 section.
+  The record lists the six trials and where routing stalls.
 - The review's C4 is done only in part: the tree is still balanced at the clock stage, on global routes
-  and in the ECO, and the ECO still splits wide clock nets, re-hangs long feeds and now repeats the
-  SRAM clock pins' wires and trims the registers that face the banks (run 042).
-- Known limits of the hand-off notes: the SDCs source the sign-off tool's `at_mean_arrival`; power
-  is measured at tt only; the SRAMs have typical views only; no capture patterns or fault coverage;
-  no simulation with cell delays; the faulted BIST run cannot tell apart two replay SRAMs' results.
+  and in the ECO, and the 1.0 ECO still splits wide clock nets, re-hangs long feeds, repeats the SRAM
+  clock pins' wires and trims the registers that face the banks (run 042).
+- Known limits of the hand-off notes: power is measured at tt only; the SRAMs have typical views only;
+  no capture patterns or fault coverage; no simulation with cell delays; the faulted BIST run cannot
+  tell apart two replay SRAMs' results.
 
 ![acq_bank routed layout](doc/images/acq_bank.png)
 
@@ -109,7 +122,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, checks the generated constants, shows the worst-path excerpt failing on a
 bad report, runs the mutant equivalence proofs (`make formal`), runs `signoff run --only
-lock,design,bench,mutants` on both levels, builds the bank through placement and the top through
+lock,design,bench,mutants` on both levels and `--only lock,design,bench` on the ECO's top on its
+patched copy, builds the bank through placement and the top through
 placement, runs `signoff run --early` on both, and holds the placed levels to the floorplan and scan
 targets with `scripts/check_floorplan.tcl` (and shows that check failing on each bad input).
 
@@ -118,12 +132,20 @@ that routes detoured nets again, splits wide clock nets, moves long clock feeds 
 repeats them, balances the clock on the routed top's own extraction, repairs slew, setup and hold,
 reroutes only the nets it changed, and then extracts and repairs twice more.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the sign-off command on each
-and then the project's own checks (`make own-checks`: chain maps, scan shift simulation, four-state
-simulation, flat timing, floorplan check on the placed and the final layouts, bank port-register
-spread). `make release` builds the hand-off views of both levels under `build/release/`: GDS,
-abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC, and `make handoff-views` copies the
-readable ones into `views/` with the pin tables and the checksums of the rest.
+`make signoff` rebuilds every level from a clean checkout: first release 1.0 (`make signoff-1.0`:
+both levels to GDS, the sign-off command on each, then `make own-checks`: chain maps, scan shift
+simulation, four-state simulation, flat timing, floorplan check on the placed and the final layouts,
+the stand-alone SDC checks, bank port-register spread), then the ECO's top (`make final-acq_top_eco1`,
+its sign-off, `make own-checks-eco1`). The ECO's build stops in its routing step for now (see
+Releases). `make release-1.0` and `make release-1.1` build a release's hand-off views under
+`build/release-RELEASE/`: GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and one
+stand-alone SDC a mode and corner; `make handoff-views HANDOFF_RELEASE=1.0` copies the readable ones
+into `views/` with the pin tables and the checksums of the rest (`views/release-1.0.sha256`).
+
+The ECO of release 1.1 patches a copy of `rtl/`, `tb/` and `model/` (`make eco1-source`, from
+`eco/acq_top_eco1/*.patch`) and edits 1.0's final top in steps: `make synth-acq_top_eco1`, then
+`build/acq_top_eco1/{2_cones.json,3_patch.odb,4_place.odb,5_route.odb,5_1_repair.odb}` and
+`make final-acq_top_eco1`.
 
 Other targets: `make final-acq_bank`, `make views-acq_bank`, `make place-acq_top`,
 `make scan-map-acq_bank`, `make scan-sim-acq_bank`, `make fourstate`. Make `build/` a link to a folder
