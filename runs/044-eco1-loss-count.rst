@@ -116,5 +116,58 @@ Trials
        8,223 violations after two passes and 7,177 after three
      - first places spread on a grid at a fifth of its area, and no recovery within 50 um of the patch
    * - f
-     - 584 cells recovered 3,209 um2; detailed routing passes: 10,043, 5,835, 5,279, 4,337 violations
-     - see below
+     - 584 cells recovered 3,209 um2; detailed routing passes: 10,043, 5,835, 5,279, 4,337, 4,286,
+       4,238 violations, each pass 4 to 8 minutes at 8 threads; stopped after the sixth
+     - see Where it stands
+   * - g
+     - the same flow again, with detailed routing's markers asked after every pass
+       (``-drc_report_iter_step 1``): 10,043 after the first pass, as in f, and no marker file
+       written; stopped
+     - the congestion report below instead
+
+Where it stands
+---------------
+
+Release 1.1 is not signed off. The ECO's steps run through recovery, and detailed routing of the
+changed nets does not converge, so there is no ``5_route.odb`` and nothing after it: no repair, final
+database, GDS, views, sign-off of ``acq_top_eco1`` or own checks on it. ``signoff/pending`` lists each
+sign-off check that waits for them, and ``eco1-own-checks`` the project's own.
+
+The overflow of the new nets' global routes (``5_route_congestion_new.rpt`` of build g: 1,174 in 732
+gcells) lies almost all within the register file's area, x = 1,200 to 1,600 um and y = 400 to 800 um
+(1,169 of it), and the nets that overflow most are the carried read path's (``eco1_net_*``, up to 86
+each) and the new count bits. The 1.0 top uses every track there, and the routed wires that stay in
+place leave the new nets no room; detailed routing then has to push existing wires aside pass after
+pass. Spreading the patch over five times its area (build f) took the first pass from 11,831 to
+10,043 violations and did not change that.
+
+What comes next, in this order: remove the wires of every net that crosses the overflowing gcells,
+so that global routing sees the whole demand there and routes those nets with the new ones (a local
+re-route, which raises ``nets_rerouted`` within its goal of 3,000); if that does not converge, place
+the carried read path where 1.0's global routes leave tracks, south of the register file, at the cost
+of longer nets. The stitched flops' scan enables go on the ``scan_en`` port's own net (38 pins over
+990 um), which is routed again whole; the nearest buffered copy would serve as it does for the
+clock gates.
+
+Release 1.0 in this build
+-------------------------
+
+The same session rebuilt release 1.0 from this checkout (``make final-acq_bank final-acq_top``, 8
+threads): both final netlists equal ``views/release-1.0.sha256``. The bank's sign-off gave SIGNOFF
+PASS (30 checks), and the top's passed every check but ``rebuilt``, whose views the run had not yet
+built; after ``make views-acq_top`` that check passed on its own (``--only rebuilt``). ``make
+own-checks SCAN_STAGE=6_final`` passed: scan shift of all 20 chains (2,294 cycles), four-state reset,
+flat timing, floorplan checks on the placed and final layouts, the stand-alone SDC checks of both
+levels and their bad cases, and the bank's port-register spread.
+
+The patched design on the sign-off command
+------------------------------------------
+
+``signoff run signoff/acq_top_eco1.toml --only lock,design,bench,coverage,mutants,faults``: SIGNOFF
+PARTIAL with all six passing. Coverage 99.0% of lines and 98.8% of branches (99.0% and 98.6% by the
+bench's own runs), mutants 29 of 30 and 19 of 20 (survivors 3 and 96, the same as release 1.0's, in
+doc/mutants.rst), fault ``eco1_clear_wins`` caught by the bench. The saturation run (612,000 cycles,
+258 losses a carrier) passes alone in ``scripts/long_bench.sh``, and fails a run with no test.
+
+Not run: gate-level simulation, equivalence, the ``rtl`` check and everything after them, for want of
+a final netlist.

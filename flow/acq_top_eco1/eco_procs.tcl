@@ -60,6 +60,20 @@ proc read_signatures {path} {
   return $signatures
 }
 
+# Wires of the nets whose pins changed or moved since the given signatures; returns their count
+proc remove_changed_wires {reference} {
+  set count 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $reference $name] || [dict get $reference $name] ne $pins} {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr count
+    }
+  }
+  return $count
+}
 # Detailed route, again after removing the wire of a net whose pin has no access point (DRT-1231)
 set access_retries 0
 proc route_eco {} {

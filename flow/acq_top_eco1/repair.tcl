@@ -53,16 +53,7 @@ if {[llength $changed_cells]} {
 }
 
 # Routing again for the nets whose pins changed or moved
-set rerouted 0
-dict for {name pins} [net_signatures] {
-  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
+set rerouted [remove_changed_wires $signatures_before]
 global_route -end_incremental -congestion_report_file $build/reports/5_1_repair_congestion.rpt
 fill_free_sites
 set route_arguments [list -output_drc $build/reports/5_1_repair_drc.rpt -verbose 1]

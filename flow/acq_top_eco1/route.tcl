@@ -22,19 +22,6 @@ foreach scene $scenes {
 set before [eco_figures]
 
 # Wires of the nets that the patch and placement steps changed
-proc remove_changed_wires {reference} {
-  set count 0
-  dict for {name pins} [net_signatures] {
-    if {![dict exists $reference $name] || [dict get $reference $name] ne $pins} {
-      set wire [[[ord::get_db_block] findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr count
-    }
-  }
-  return $count
-}
 set rerouted_patch [remove_changed_wires [read_signatures $build/objects/3_patch_start_signatures.txt]]
 
 # Global routes of the nets without wires, so that the router follows each resize
