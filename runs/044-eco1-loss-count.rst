@@ -133,9 +133,9 @@ changed nets does not converge, so there is no ``5_route.odb`` and nothing after
 database, GDS, views, sign-off of ``acq_top_eco1`` or own checks on it. ``signoff/pending`` lists each
 sign-off check that waits for them, and ``eco1-own-checks`` the project's own.
 
-The overflow of the new nets' global routes (``5_route_congestion_new.rpt`` of build g: 1,174 in 732
-gcells) lies almost all within the register file's area, x = 1,200 to 1,600 um and y = 400 to 800 um
-(1,169 of it), and the nets that overflow most are the carried read path's (``eco1_net_*``, up to 86
+The overflow of the new nets' global routes (``5_route_congestion_new.rpt`` of build g: 1,174 in
+732 gcells) lies almost all within the register file's area, x = 1,200 to 1,600 um and y = 400 to
+800 um (1,169 of it), and the nets that overflow most are the carried read path's (``eco1_net_*``, up to 86
 each) and the new count bits. The 1.0 top uses every track there, and the routed wires that stay in
 place leave the new nets no room; detailed routing then has to push existing wires aside pass after
 pass. Spreading the patch over five times its area (build f) took the first pass from 11,831 to
@@ -168,6 +168,10 @@ PARTIAL with all six passing. Coverage 99.0% of lines and 98.8% of branches (99.
 bench's own runs), mutants 29 of 30 and 19 of 20 (survivors 3 and 96, the same as release 1.0's, in
 doc/mutants.rst), fault ``eco1_clear_wins`` caught by the bench. The saturation run (612,000 cycles,
 258 losses a carrier) passes alone in ``scripts/long_bench.sh``, and fails a run with no test.
+
+This OpenROAD also wrote a second congestion report into the working folder, named after the next
+command (``global_route -start_incremental``); the routing step now moves it to
+``5_route_congestion_start.rpt``.
 
 Not run: gate-level simulation, equivalence, the ``rtl`` check and everything after them, for want of
 a final netlist.

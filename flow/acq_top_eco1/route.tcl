@@ -31,6 +31,11 @@ set rerouted_patch [remove_changed_wires [read_signatures $build/objects/3_patch
 # move other nets' wires, settles it.
 global_route -allow_congestion -congestion_report_file $build/reports/5_route_congestion_new.rpt
 global_route -start_incremental
+# This OpenROAD writes another congestion report into the working folder,
+# under the name of the command above; it goes to the reports with the rest.
+if {[file exists "global_route -start_incremental"]} {
+  file rename -force "global_route -start_incremental" $build/reports/5_route_congestion_start.rpt
+}
 
 # Area budget: the target on the L core, less what stands now and what the
 # repair after routing may add
