@@ -96,7 +96,8 @@ own-checks:
 own-checks-eco1: final-acq_top_eco1
 	SCAN_DB=build/acq_top_eco1/6_final.odb SCAN_MAP=doc/scan_map_acq_top_eco1.txt \
 	  openroad -no_init -no_splash -exit scripts/scan_map.tcl
-	scripts/scan_shift_sim.sh acq_top --db build/acq_top_eco1/6_final.odb --bank-db build/acq_bank/6_final.odb
+	scripts/scan_shift_sim.sh acq_top --db build/acq_top_eco1/6_final.odb --bank-db build/acq_bank/6_final.odb \
+	  --map doc/scan_map_acq_top_eco1.txt
 	FOURSTATE_DESIGN=designs/acq_top_eco1.json FOURSTATE_WORK=build/fourstate_eco1 scripts/fourstate_sim.sh
 	scripts/long_bench.sh designs/acq_top_eco1.json +test=saturation
 	@if scripts/long_bench.sh designs/acq_top_eco1.json +test=no_such_test > /dev/null; then \

@@ -735,8 +735,15 @@ proc check_scan {level settings} {
   set block [ord::get_db_block]
   set wanted [dict get $settings scan_chains]
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
+      # A spare flop of an ECO (named spare_*, its output unused) is no logic
+      # until a later ECO uses it, and joins a chain then.
+      if {[string match spare_* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+        incr spare_flops
+        continue
+      }
       incr scan_flops
     }
   }
@@ -782,7 +789,7 @@ proc check_scan {level settings} {
     lappend misses "[expr {$scan_flops - $chained}] of $scan_flops scan flops on no chain"
   }
   judge $level scan_chains [expr {[llength $misses] == 0}] \
-    "$chains chains of $wanted, longest $longest flops (at most $chain_length_max), $chained of $scan_flops scan flops[expr {[llength $misses] ? ": [join $misses {; }]" : ""}]"
+    "$chains chains of $wanted, longest $longest flops (at most $chain_length_max), $chained of $scan_flops scan flops[expr {$spare_flops ? " ($spare_flops unused spare flops apart)" : ""}][expr {[llength $misses] ? ": [join $misses {; }]" : ""}]"
 }
 
 # Bank chains at the top pass straight from their ports through the bank

@@ -144,12 +144,19 @@ proc scan_loads {net} {
 # Registers with a scan input, and any register without one
 set scan_registers {}
 set plain_registers {}
+set spare_flops 0
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
   if {[$master findMTerm SCD] ne "NULL"} {
+    # A spare flop of an ECO (named spare_*, its output unused) is no logic
+    # until a later ECO uses it, and joins a chain then.
+    if {[string match spare_* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+      incr spare_flops
+      continue
+    }
     dict set scan_registers [$inst getName] ""
   } elseif {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL")} {
     lappend plain_registers [$inst getName]
@@ -327,6 +334,9 @@ foreach length [dict values $chain_lengths] {
 }
 set channel [open $map_path w]
 puts $channel "# Chain map of $level, written by scripts/scan_map.tcl from $database"
+if {$spare_flops} {
+  puts $channel "# $spare_flops unused spare flops (spare_*) are on no chain"
+}
 puts $channel ""
 puts $channel "level $level"
 puts $channel "scan_registers [dict size $scan_registers]"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a level's netlist: scan_shift_sim.sh acq_bank|acq_top [--db FILE] [--bank-db FILE] [--break TCL]
+# Scan shift simulation of a level's netlist: scan_shift_sim.sh acq_bank|acq_top [--db FILE] [--bank-db FILE] [--map FILE] [--break TCL]
 set -uo pipefail
 
 fail() {
@@ -13,10 +13,12 @@ shift
 database=build/$block/3_place.odb
 bank_database=build/acq_bank/3_place.odb
 break_script=""
+map=""
 while [ $# -gt 0 ]; do
   case $1 in
     --db) database=$2; shift 2 ;;
     --bank-db) bank_database=$2; shift 2 ;;
+    --map) map=$2; shift 2 ;;
     --break) break_script=$2; shift 2 ;;
     *) fail "unknown option $1" ;;
   esac
@@ -26,7 +28,7 @@ for tool in openroad iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
 kit=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-map=doc/scan_map_$block.txt
+map=${map:-doc/scan_map_$block.txt}
 bank_map=doc/scan_map_acq_bank.txt
 for file in $database $map $kit/sky130_fd_sc_hd.v $kit/primitives.v ${break_script:+$break_script}; do
   [ -f $file ] || fail "$file is missing"

@@ -11,7 +11,11 @@ register input is changed, and so is every new register. A cone is the
 logic back from each such pin, as the patched netlist has it, and it ends at
 registers, ports, macro outputs and at every net whose function the released
 netlist already has. Functions are compared by simulating both netlists on
-the same random words at the leaves.
+the same random words at the leaves: a match on even words (each leaf bit 1
+half the time) is a candidate, and it stands only if it holds again on words
+biased towards 0 and towards 1, as sparse functions such as address decodes
+need. With 256 even words alone (build j), 10 of the 44 cuts joined nets
+that differ, and sign-off's equivalence found 40 registers changed.
 """
 
 import json
@@ -23,8 +27,19 @@ sys.setrecursionlimit(100000)
 
 REGISTER = re.compile(r"^sky130_fd_sc_hd__(s?df|s?edf|dl[xr]|dlrtp|dlrbp|dlxtp|dlxtn)")
 CONSTANT = "sky130_fd_sc_hd__conb_1"
-WIDTH = 256
+WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+# Leaf words of the rounds: the AND (positive) or OR (negative) of that many
+# even words, so that a leaf bit is 1 with probability 1/2, 1/4, 3/4, 1/32, 31/32
+BIASES = (1, 2, -2, 5, -5)
+
+
+def draw(bias):
+    word = random.getrandbits(WIDTH)
+    for _ in range(abs(bias) - 1):
+        other = random.getrandbits(WIDTH)
+        word = word & other if bias > 0 else word | other
+    return word
 
 
 def liberty_functions(path):
@@ -118,10 +133,12 @@ class Netlist:
             return None
         return ("output", cell, pin, str(index))
 
-    def value(self, bit, words):
-        """Simulated word of a net; leaves take their word by name."""
-        if bit in self.values:
-            return self.values[bit]
+    def value(self, bit, words, cache=None):
+        """Simulated word of a net; leaves take their word by name from the round's words."""
+        if cache is None:
+            cache = self.values
+        if bit in cache:
+            return cache[bit]
         end = self.leaf(bit) if bit not in self.cuts else None
         if bit in self.driver and self.cells[self.driver[bit][0]]["type"] == CONSTANT:
             end = None
@@ -130,7 +147,7 @@ class Netlist:
         elif end is not None:
             key = "|".join(end)
             if key not in words:
-                words[key] = random.getrandbits(WIDTH)
+                words[key] = draw(words.get("#bias", 1))
             result = words[key]
         else:
             cell, pin, _ = self.driver[bit]
@@ -139,16 +156,16 @@ class Netlist:
             if kind == CONSTANT:
                 result = MASK if pin == "HI" else 0
             elif kind in self.functions and pin in self.functions[kind]:
-                arguments = {input_pin: self.value(bits[0], words)
+                arguments = {input_pin: self.value(bits[0], words, cache)
                              for input_pin, bits in body["connections"].items()
                              if body["port_directions"][input_pin] == "input"}
                 result = eval(self.functions[kind][pin], {}, arguments) & MASK
             else:
                 key = f"opaque|{cell}|{pin}"
                 if key not in words:
-                    words[key] = random.getrandbits(WIDTH)
+                    words[key] = draw(words.get("#bias", 1))
                 result = words[key]
-        self.values[bit] = result
+        cache[bit] = result
         return result
 
     def cone(self, bits, gates):
@@ -227,10 +244,16 @@ def main():
     # Functions that the released netlist has: every gate and leaf output
     words = {}
     released = {}
-    for bit in old.driver:
-        released.setdefault(old.value(bit, words), bit)
-    for bit in old.inputs:
-        released.setdefault(old.value(bit, words), bit)
+    for bit in list(old.driver) + list(old.inputs):
+        released.setdefault(old.value(bit, words), []).append(bit)
+    # Rounds that confirm a candidate: their words and each netlist's values
+    confirming = [({"#bias": bias}, {}, {}) for bias in BIASES[1:]]
+
+    def same_function(new_bit, old_bit):
+        return all(new.value(new_bit, round_words, new_cache) == old.value(old_bit, round_words, old_cache)
+                   for round_words, new_cache, old_cache in confirming)
+
+    rejected = 0
 
     # Cones, cut where a net's function is already there
     gates = set()
@@ -243,8 +266,11 @@ def main():
         seen.add(bit)
         word = new.value(bit, words)
         if word in released and word not in (0, MASK):
-            new.cuts[bit] = old.net_name(released[word])
-            continue
+            matches = [old_bit for old_bit in released[word] if same_function(bit, old_bit)]
+            rejected += len(released[word]) - len(matches)
+            if matches:
+                new.cuts[bit] = old.net_name(matches[0])
+                continue
         cell = new.driver[bit][0]
         gates.add(cell)
         body = new.cells[cell]
@@ -300,6 +326,7 @@ def main():
         kinds[new.cells[name]["type"]] = kinds.get(new.cells[name]["type"], 0) + 1
     print(f"register pins changed {len(changed_pins)}, registers added {len(added)}")
     print(f"gates carried {len(gates)}, cut at released nets {len(new.cuts)}")
+    print(f"candidate cuts that biased words rejected {rejected}")
     for register, pin in changed_pins:
         print(f"changed {register}/{pin}")
     for name in added:

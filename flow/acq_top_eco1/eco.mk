@@ -73,7 +73,7 @@ $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/hash/5_route
 
 # Repair on the ECO's own extraction
 $(ECO1_BUILD)/hash/5_1_repair: $(ECO1_BUILD)/5_route.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
-		flow/$(ECO1)/repair.tcl flow/$(ECO1)/eco_procs.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl \
+		flow/$(ECO1)/repair.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/eco_procs.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl \
 		flow/grt_layers.tcl flow/scenes.tcl flow/load.tcl FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/5_1_repair.odb: $(ECO1_BUILD)/hash/5_1_repair
@@ -107,3 +107,9 @@ eco1-picture: $(ECO1_BUILD)/6_final.gds
 	BLOCK=$(ECO1) openroad -no_init -no_splash -exit flow/$(ECO1)/picture_boxes.tcl
 	klayout -zz -r scripts/eco_picture.py -rd gds=$(ECO1_BUILD)/6_final.gds \
 	  -rd boxes=$(ECO1_BUILD)/reports/6_final_eco_boxes.txt -rd png=$(ECO1_BUILD)/reports/eco1_region.png
+
+# Worst paths through the new cells on the final database, for the run record
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_BUILD)/6_final.gds
+	BLOCK=$(ECO1) openroad -no_init -no_splash -exit flow/$(ECO1)/paths.tcl > $(ECO1_BUILD)/reports/6_final_eco_paths.log 2>&1
+	@grep -m2 "slack" $(ECO1_BUILD)/reports/6_final_eco_paths.rpt

@@ -182,8 +182,9 @@ proc inst_hold_slack {inst} {
 # Every gap of the released layout holds fill or decap. Those near a given
 # cell's first place are removed, 15 um round it at first and further while
 # legalization finds no room; fill comes back after routing. Returns the
-# fill cells removed and the last reach in um.
-proc legalize_with_room {cells} {
+# fill cells removed and the last reach in um. Fill inside the boxes given
+# (DBU corners) stays, so that no cell is legalized there.
+proc legalize_with_room {cells {fill_kept_in {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set first_places {}
@@ -203,6 +204,16 @@ proc legalize_with_room {cells} {
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set kept 0
+      foreach kept_box $fill_kept_in {
+        lassign $kept_box x_min y_min x_max y_max
+        if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+          set kept 1
+        }
+      }
+      if {$kept} {
+        continue
+      }
       foreach {cell place} $first_places {
         lassign $place cell_x cell_y
         if {abs($x - $cell_x) <= $reach && abs($y - $cell_y) <= $reach} {

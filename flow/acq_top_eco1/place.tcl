@@ -112,11 +112,16 @@ foreach inst [$block getInsts] {
     incr standard_cells
   }
 }
-if {[info exists ::env(ECO_SPARES_PER_REGION)]} {
-  set spares_per_region $::env(ECO_SPARES_PER_REGION)
-} else {
-  set spares_per_region [expr {round(0.01 * $standard_cells / [dict size $spare_regions])}]
-}
+# 1% of the top's standard cells would be 26 a region. The goal on cells
+# added (at most 560, set before the ECO ran, for 250 carried cells, 192
+# spares and ties, and repair) must also hold the carried logic, which grew
+# to 386 cells once each cut of the cones was confirmed on biased words
+# (build l). The functional change wins: the set is cut to 15 a region, 120
+# spares and 8 ties (0.6% of the standard cells), which leaves 46 cells for
+# repair (it added 12 in build j).
+set full_set [expr {round(0.01 * $standard_cells / [dict size $spare_regions])}]
+set spares_per_region 15
+puts "Spare cells: $spares_per_region a region, of $full_set for 1% of $standard_cells standard cells"
 set spare_flops [expr {max(1, $spares_per_region / 8)}]
 set gate_slots [expr {$spares_per_region - $spare_flops}]
 set total [tcl::mathop::+ {*}[dict values $spare_families]]
@@ -207,6 +212,58 @@ foreach inst $spares {
 # passes. Each group is laid on a grid in the order of its first places, x
 # into columns and y into rows, at a pitch that gives its cells a fifth of
 # the grid's area.
+#
+# The grid keeps out of the channels along the macros' edges. 1.0's wires
+# fill them: the banks' and SRAMs' pins are reached there, and nets pass
+# round the macros there. In 1.0's DEF, met1 and met3 wire takes 60 to 90%
+# of the tracks that the global router counts within 30 um of bank 3's top
+# edge, and 30 to 70% from 100 um above it. In build f the grid's lower half
+# met bank 3 and was legalized into that channel, and half of the new nets'
+# global-route overflow lay over the bank itself (804 in all; 3 in build h).
+set channel_um 40.0
+proc channel_keepouts {} {
+  set margin [expr {round($::channel_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set keepouts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $keepouts
+}
+set grids_in_channels {}
+proc clear_of_channels {left bottom width height} {
+  set keepouts [channel_keepouts]
+  set left_start $left
+  set bottom_start $bottom
+  for {set round 0} {$round < 8} {incr round} {
+    set moved 0
+    foreach keepout $keepouts {
+      lassign $keepout x_min y_min x_max y_max
+      if {$left >= $x_max || $left + $width <= $x_min || $bottom >= $y_max || $bottom + $height <= $y_min} {
+        continue
+      }
+      # the shortest way out
+      set shifts [list [list 0 [expr {$y_max - $bottom}]] [list 0 [expr {$y_min - $bottom - $height}]] \
+        [list [expr {$x_max - $left}] 0] [list [expr {$x_min - $left - $width}] 0]]
+      set shift [lindex [lsort -integer -index 0 [lmap entry $shifts {
+        list [expr {abs([lindex $entry 0]) + abs([lindex $entry 1])}] {*}$entry}]] 0]
+      set left [expr {$left + [lindex $shift 1]}]
+      set bottom [expr {$bottom + [lindex $shift 2]}]
+      set moved 1
+    }
+    if {!$moved} {
+      return [list $left $bottom]
+    }
+  }
+  # Between two macros closer than twice the channel there is no such place:
+  # the grid then stays where its first places put it.
+  puts "Spread grid at [ord::dbu_to_microns $left_start] [ord::dbu_to_microns $bottom_start] um stays: no place clear of the channels"
+  lappend ::grids_in_channels [list $left_start $bottom_start [expr {$left_start + $width}] [expr {$bottom_start + $height}]]
+  return [list $left_start $bottom_start]
+}
 proc spread_cells {cells density} {
   set count [llength $cells]
   if {$count < 2} {
@@ -226,6 +283,7 @@ proc spread_cells {cells density} {
   set pitch [expr {round(sqrt($area / $count / $density) * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set left [expr {round($sum_x / $count - $pitch * ($columns - 1) / 2.0)}]
   set bottom [expr {round($sum_y / $count - $pitch * ($rows - 1) / 2.0)}]
+  lassign [clear_of_channels $left $bottom [expr {$pitch * $columns}] [expr {$pitch * $rows}]] left bottom
   set by_x [lsort -integer -index 1 [lmap inst $cells {list $inst {*}[$inst getLocation]}]]
   for {set column 0} {$column < $columns} {incr column} {
     set members [lrange $by_x [expr {$column * $rows}] [expr {($column + 1) * $rows - 1}]]
@@ -236,14 +294,88 @@ proc spread_cells {cells density} {
     }
   }
 }
-spread_cells $new_cells 0.2
+# The patch's own cells at a tenth: with 386 cells at a fifth (build n), the
+# new nets' global routes overflowed 711 times, most of it over bank 3 and
+# round the patch; at a tenth, 3 times (a global-route probe of the same
+# placement otherwise, before build o). The spares keep a fifth.
+spread_cells $new_cells 0.1
 dict for {region cells} $region_spares {
   spread_cells $cells 0.2
 }
 
-# New cells and spares legalized, every other cell locked
+# Each new clock gate with its registers in one cluster
+# In build j the 32 count registers, spread with the rest, hung on their four
+# sdlclkp_2 gates over about 100 um each, and their clock pins saw 298 ps of
+# slew at tt against the limit of 150 ps. Each gate goes to sdlclkp_4 (the
+# same pins), and its registers start at the group's middle, so that
+# legalization packs them round the gate.
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach inst $new_cells {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  set members [list $inst]
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend members [$iterm getInst]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign [$member getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  foreach member $members {
+    $member setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  }
+}
+
+# New cells and spares legalized with the fill in the macros' channels kept,
+# every other cell locked
+# The grid above keeps the first places out of the channels, but legalization
+# takes the nearest free sites, and those lay in the channels, where 1.0 has
+# fewer cells and more fill. In build j it pushed some new cells to 10 um over
+# bank 3, and detailed routing took one of their nets 820 um round for a
+# 100 um span (1.8 ns of slew). Placement blockages there fail the check of
+# every 1.0 cell under them (DPL-0004, build m), so the channels keep their
+# fill instead. A channel where a grid had to stay (the spares of replay 2,
+# between its SRAMs) gives its fill way as before.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-lassign [legalize_with_room [concat $new_cells $spares]] removed_fill fill_reach_um
+set keepouts [channel_keepouts]
+set filled_channels {}
+foreach keepout $keepouts {
+  lassign $keepout x_min y_min x_max y_max
+  set open 0
+  foreach grid $grids_in_channels {
+    lassign $grid left bottom right top
+    if {$left < $x_max && $right > $x_min && $bottom < $y_max && $top > $y_min} {
+      set open 1
+    }
+  }
+  if {!$open} {
+    lappend filled_channels $keepout
+  }
+}
+puts "Channels that keep their fill in legalization: [llength $filled_channels] of [llength $keepouts]"
+lassign [legalize_with_room [concat $new_cells $spares] $filled_channels] removed_fill fill_reach_um
+set in_channels 0
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout x_min y_min x_max y_max
+    if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+      incr in_channels
+      break
+    }
+  }
+}
+if {$in_channels} {
+  error "$in_channels new cells were legalized into the macros' channels"
+}
 
 # Scan chains
 # Each new flop goes into the top chain of its nearest core-clock chain
@@ -322,7 +454,30 @@ foreach flop $new_flops {
 }
 
 # New flops after their anchor, nearest first, each one's scan input from the one before
-set scan_enable_net [[$block findBTerm scan_en] getNet]
+# Scan enables on the nearest buffered copy of the scan_en port's net, as the
+# clock gates' are: on the port's own net (build f) the enables of the 36 new
+# flops stretched it over 990 um, routed again whole.
+set scan_enable_copies {}
+foreach net [chain_copies [[$block findBTerm scan_en] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCE"} {
+      lappend scan_enable_copies [list $net {*}[location [$iterm getInst]]]
+    }
+  }
+}
+proc nearest_scan_enable {inst} {
+  lassign [location $inst] x y
+  set best ""
+  foreach entry $::scan_enable_copies {
+    lassign $entry net sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 set stitched 0
 dict for {anchor flops} $anchors {
   lassign $anchor chain index
@@ -346,7 +501,7 @@ dict for {anchor flops} $anchors {
     }
     set remaining [lsearch -all -inline -not -exact $remaining $nearest]
     [$nearest findITerm SCD] connect $previous_net
-    [$nearest findITerm SCE] connect $scan_enable_net
+    [$nearest findITerm SCE] connect [nearest_scan_enable $nearest]
     set previous_net [[$nearest findITerm Q] getNet]
     set point [location $nearest]
     incr stitched

@@ -7,6 +7,7 @@ source flow/routed_setup.tcl
 source flow/grt_layers.tcl
 source flow/fill.tcl
 source flow/acq_top_eco1/eco_procs.tcl
+source flow/acq_top_eco1/recover.tcl
 
 # Extraction in a session of its own, because it rewrites the wires it reads
 file mkdir $build/objects
@@ -32,6 +33,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route
 global_route -start_incremental
 
+# Cells of 1.0, from the nets' pins in its signatures
+set start_cells {}
+dict for {net pins} [read_signatures $build/objects/3_patch_start_signatures.txt] {
+  foreach pin $pins {
+    if {[lindex $pin 0] ne "PORT"} {
+      dict set start_cells [lindex $pin 0] 1
+    }
+  }
+}
+
 # Repair with the margins of the top's own post-route ECO
 with_free_constants {
   repair_design -slew_margin 20 -cap_margin 20
@@ -39,18 +50,142 @@ with_free_constants {
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 
-# New and resized cells legalized, the others locked
+# A cell of 1.0 that repair resized keeps its place: the fill under its new
+# outline gives way, and where a cell or a row's end is in the way it goes
+# back to its former size. In build j repair sized up six such cells
+# (mostly drivers of nets that the patch gave new loads), and legalization
+# moved all six, which [frozen] placement counts. Holding every 1.0 cell
+# do-not-touch instead stopped repair (RSZ-3006, build o: no buffer may go
+# before a do-not-touch load).
+proc overlaps {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+proc in_a_row {box} {
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Rounds: each 1.0 cell that repair resized is settled; the cells that went
+# back get do-not-touch and repair_design runs again, to buffer their loads
+# instead (build o left 65 pins over the slew limit on the 15 cells it had
+# put back, a driver of a net with new loads among them).
+set settled {}
+set kept_in_place {}
+set reverted {}
+for {set round 0} {$round < 4} {incr round} {
+  set resized_start_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $start_cells $name] && [dict get $masters_before $name] ne $master
+        && (![dict exists $settled $name] || [dict get $settled $name] ne $master)} {
+      lappend resized_start_cells $inst
+    }
+  }
+  # (fill is destroyed only once the list is taken)
+  set new_reverts 0
+  foreach inst $resized_start_cells {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set fill {}
+    set blocked [expr {![in_a_row $box]}]
+    foreach other [[ord::get_db_block] getInsts] {
+      if {$other eq $inst || ![overlaps $box [$other getBBox]]} {
+        continue
+      }
+      if {[[$other getMaster] getType] eq "CORE_SPACER"} {
+        lappend fill $other
+      } else {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      replace_cell $name [dict get $masters_before $name]
+      $inst setDoNotTouch 1
+      lappend reverted $name
+      incr new_reverts
+    } else {
+      foreach other $fill {
+        odb::dbInst_destroy $other
+      }
+      lappend kept_in_place $name
+    }
+    dict set settled $name [[$inst getMaster] getName]
+  }
+  puts "Repair round $round: [llength $resized_start_cells] resized cells of 1.0, $new_reverts back to their size"
+  if {!$new_reverts} {
+    break
+  }
+  with_free_constants {
+    set design_failed [catch {repair_design -slew_margin 20 -cap_margin 20} design_message]
+  }
+  if {$design_failed} {
+    # a load that is itself a cell put back stops buffering (RSZ-3006)
+    puts "Repair round $round: repair_design stopped: $design_message"
+    break
+  }
+}
+foreach name $reverted {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 0
+}
+set kept_in_place [lsort -unique $kept_in_place]
+set reverted [lsort -unique $reverted]
+puts "Repair: [llength $kept_in_place] resized cells of 1.0 kept in place, [llength $reverted] back to their size: $reverted"
 set changed_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $start_cells $name] && (![dict exists $masters_before $name]
+      || [dict get $masters_before $name] ne [[$inst getMaster] getName])} {
     lappend changed_cells $inst
   }
 }
+
+# New cells and the repair's own legalized, the others locked
 set removed_fill 0
 if {[llength $changed_cells]} {
   lassign [legalize_with_room $changed_cells] removed_fill fill_reach_um
 }
+
+# Area back under the target
+# In build o repair grew the top by 1,864 um2 against the routing step's
+# reserve of 1,200 (226 cells resized, mostly the carried gates for slew;
+# 68 cells of 1.0 sized up in place; 21 buffers; antenna diodes) and left
+# it at 45.0108%. More cells with slack to spare are taken down in place,
+# by the routing step's rules, until 200 um2 are left for the diodes of the
+# antenna rounds below.
+set new_cells {}
+set channel [open $build/reports/3_patch_added.txt r]
+foreach line [split [string trim [read $channel]] "\n"] {
+  dict set new_cells [string range $line 0 [string first " " $line]-1] 1
+}
+close $channel
+set excluded {}
+foreach inst $changed_cells {
+  dict set excluded [$inst getName] 1
+}
+foreach name [concat $kept_in_place $reverted] {
+  dict set excluded $name 1
+}
+set over_um2 [expr {[used_area_um2] + 200.0 - $utilization * [core_area_um2]}]
+set recovered_um2 0.0
+set recovered_cells {}
+if {$over_um2 > 0} {
+  lassign [recover_area $over_um2 $new_cells $excluded] recovered_um2 recovered_cells
+  puts [format "Repair: %.1f um2 over the target with 200 left for diodes, %.1f recovered by %d cells" \
+    $over_um2 $recovered_um2 [llength $recovered_cells]]
+  if {$recovered_um2 < $over_um2} {
+    error [format "recovered %.1f of %.1f um2" $recovered_um2 $over_um2]
+  }
+}
+set channel [open $build/reports/5_1_repair_resized.txt w]
+foreach entry $recovered_cells {
+  puts $channel [join $entry " "]
+}
+close $channel
 
 # Routing again for the nets whose pins changed or moved
 set rerouted [remove_changed_wires $signatures_before]
@@ -67,6 +202,10 @@ dict for {name value} $before {
   puts $report "before_$name $value"
 }
 puts $report "cells_changed [llength $changed_cells]"
+puts $report "start_cells_resized_in_place [llength $kept_in_place]"
+puts $report "start_cells_reverted [llength $reverted]"
+puts $report [format "recovered_um2 %.1f" $recovered_um2]
+puts $report "cells_recovered [llength $recovered_cells]"
 puts $report "fill_removed $removed_fill"
 puts $report "nets_rerouted $rerouted"
 puts $report "antenna_rounds $antenna_rounds"

@@ -40,7 +40,11 @@ if {[file exists "global_route -start_incremental"]} {
 # Area budget: the target on the L core, less what stands now and what the
 # repair after routing may add
 set budget_um2 [expr {$utilization * [core_area_um2] - [used_area_um2]}]
-set repair_reserve_um2 400.0
+# In build j the area grew by 842 um2 after recovery: 80 in this step's
+# antenna diodes and 762 in the repair step (slew repair sizing up the
+# carried gates on their routed nets, 12 buffers, 11 diodes), which left the
+# top at 45.0071%. The reserve covers that with some room.
+set repair_reserve_um2 1200.0
 set recover_um2 [expr {$repair_reserve_um2 - $budget_um2}]
 puts [format "ECO area: %.1f um2 under the target, %.1f um2 to recover" $budget_um2 $recover_um2]
 
@@ -79,7 +83,11 @@ set recover_hold_ns 0.1
 # met full gcells all along (13,112 violations after the first pass of
 # detailed routing). Cells whose nets span at most recover_span_um go
 # first, ranked by area saved per um of their nets.
-set recover_span_um 150.0
+# Once the patch had moved out of bank 3's channel into the denser logic
+# above it, the 845 candidates within 150 um gave 3,047.9 of the 3,209.3 um2
+# (build h; 3,062.9 with 2.5 ns of slack, build i). Nets up to 250 um are
+# taken too, still ranked behind the short ones.
+set recover_span_um 250.0
 set new_cells {}
 set channel [open $build/reports/3_patch_added.txt r]
 foreach line [split [string trim [read $channel]] "\n"] {
