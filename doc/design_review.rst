@@ -227,6 +227,9 @@ case, its fix and the run or test that shows it.
      - Release 1.0 has no spare cells, and its top stands at 44.996% of the 45% target, so a late
        change has neither spares for a metal-only fix nor area for new logic.
      - The first functional ECO (release 1.1) pays for its logic and a spare set in each logic region
-       by downsizing cells with setup slack to spare, and doc/handoff.rst lists the spares and the
-       area left.
-     - run 044 (``runs/044-eco1-loss-count.rst``); floorplan check on the ECO's final database
+       (15 spares and a tie cell a region, cut from 26 for the ECO's goal on cells added) by
+       downsizing 500 cells with setup slack to spare, and doc/handoff.rst lists the spares and the
+       area left (142 um2).
+     - run 044, build q (``runs/044-eco1-loss-count.rst``): the floorplan check on the ECO's final
+       database passes at 44.998%, and the scan checks see the 8 spare flops as unused. Release 1.1
+       itself is not signed off yet (its record lists what is open).

@@ -8,7 +8,8 @@ with the Viterbi decoder in its northeast notch, feeds its met5 supply straps fr
 die edges, and reaches its registers over the ring.
 
 This page describes release 1.0 (commit 96f4292), the release to integrate. Release 1.1, which adds
-the lock-loss counts as an ECO of this top, is not finished (see Release 1.1 below). Every figure on
+the lock-loss counts as an ECO of this top, has a final layout and views but is not signed off yet
+(see Release 1.1 below). Every figure on
 this page comes from run 042 (release 1.0) unless the text names another run; the bank is run 039's,
 unchanged since. Both levels are signed off: the bank's sign-off run gave SIGNOFF
 PASS (30 checks, with the release bars), and the top's gave SIGNOFF PASS with 32 checks passed
@@ -70,10 +71,12 @@ Release 1.1
 
 Release 1.1 is the first functional ECO of this top: ``LOSS_COUNT<c>`` (doc/interface.rst) and a set
 of spare cells in each logic region, paid for by downsizing cells with setup slack to spare, inside
-the frozen outline (record ``runs/044-eco1-loss-count.rst``). Its routing does not converge yet, so it
-has no final database or views. The spares it places, 26 a region, are named
-``spare_<region>_<family>_<n>`` with a tie cell ``spare_<region>_tie`` whose low output holds their
-inputs, and can be found with ``get_cells spare_*``:
+the frozen outline (record ``runs/044-eco1-loss-count.rst``). Its views are under
+``views/acq_top_eco1/`` (the module is still ``acq_top``); the bank's are 1.0's. The spares are
+named ``spare_<region>_<family>_<n>`` with a tie cell ``spare_<region>_tie`` whose low output holds
+their inputs, are marked do-not-touch, and can be found with ``get_cells spare_*``. There are 15 a
+region, not the 26 that 1% of the standard cells would give: the ECO's goal on cells added (at most
+560) had to hold the carried logic, which came to 386 cells, and the functional change comes first.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +86,7 @@ inputs, and can be found with ``get_cells spare_*``:
      - spares
    * - ``register_file``
      - ``u_regfile``, ``u_ring_node``
-     - 3 ``sdfrtp_1``, 8 ``nand2_1``, 5 ``inv_1``, 4 ``o21ai_0``, 3 ``nor2_1``, 1 ``nand3_1``,
-       1 ``a21oi_1``, 1 ``xor2_1``
+     - 1 ``sdfrtp_1``, 5 ``nand2_1``, 3 ``inv_1``, 3 ``o21ai_0``, 2 ``nor2_1``, 1 ``nand3_1``
    * - ``lock_control``
      - ``u_lock0`` to ``u_lock3``, ``u_arbiter``, the lock outputs
      - the same set
@@ -95,9 +97,13 @@ inputs, and can be found with ``get_cells spare_*``:
      - each replay's reader and depuncturer
      - the same set each
 
-Release 1.0 stands at 44.996% of its 45% and has no spare cell. Once the ECO pays for its logic and
-spares, its floorplan check gives the area that is left; the recovery keeps 400 um2 for the repair
-after routing, and any of it that repair does not use is the area left for a later change.
+Area left after 1.1 (review finding E3): release 1.0 stood at 44.996% of its 45% and had no spare
+cell. Release 1.1's final layout (run 044, build q) stands at 44.998% (the floorplan check on
+``build/acq_top_eco1/6_final.odb``), 142 um2 under the 45% by the ECO's own count of cells, diodes,
+taps and macros: the ECO paid for its 386 carried cells, its 128 spares and ties and the repair after
+routing by downsizing 500 cells with at least 3 ns of setup slack (3,940 um2). A later change has
+that little area and the spares; more room would come from a further downsizing round of the same
+kind, which this ECO shows to work on the routed top, or from a larger outline.
 
 Outline and pins
 ----------------

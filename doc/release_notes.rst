@@ -8,14 +8,19 @@ Release 1.1 (not released)
 
 Release 1.1 adds ``LOSS_COUNT<c>`` at ring address 0x18 + c, each carrier's count of lock losses
 (doc/interface.rst, Lock-loss counts), and raises ``ID`` to 0x41435102. It is a functional ECO on
-release 1.0's routed top, with a spare set in each of the top's eight logic regions, and the banks keep
-their 1.0 databases and views. Its record is ``runs/044-eco1-loss-count.rst``.
+release 1.0's routed top, with a spare set in each of the top's eight logic regions (15 spares and a
+tie cell each), and the banks keep their 1.0 databases and views. Its record is
+``runs/044-eco1-loss-count.rst``; the figures here are its build q, from the flow of commit 4fc17c8.
 
-The patched design passes the bench (with the new tests), coverage (99.0% of lines, 98.8% of branches),
-mutants (29 of 30 and 19 of 20) and its fault on the sign-off command, and the long saturation run.
-Its layout is not finished: detailed routing of the ECO's changed nets stalls, so there is no final
-database, GDS, sign-off or views yet, and ``signoff/pending`` lists every sign-off check that needs
-them. Until then release 1.0 is the one to integrate.
+``make final-acq_top_eco1`` builds it from 1.0's final top in six scripted steps (synthesis of the
+patched copy, register comparison and cones, patch, placement, routing, repair) and the top's own
+final stage; ``make release-1.1`` and ``make handoff-views`` write its views, which are committed in
+``views/acq_top_eco1/`` with checksums in ``views/release-1.1.sha256``. The final stage gives setup
++1.039 ns (func, ss) and hold +0.045 ns (ff); the floorplan check 44.998% of the 45%.
+
+It is not released: the sign-off command still fails three items, listed in ``signoff/pending``
+(clock slew at tt on one carrier's count flops, three pins 0.1 ns over the slew limit, and the ECO's
+goal on nets routed again). Until they close, release 1.0 is the one to integrate.
 
 Release 1.0
 -----------

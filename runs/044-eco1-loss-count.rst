@@ -27,7 +27,8 @@ The steps
      - ``changed.tcl`` proves in Yosys (``equiv_make``, ``equiv_simple -seq 2``) which registers of
        1.0's and the patched synthesis differ; ``cones.py`` takes the logic of each changed or new
        register's inputs from the patched netlist and stops at every net whose function 1.0's final
-       netlist already has (compared by simulating both on 256 random words at the leaves)
+       netlist already has (a match on 4,096 even random words at the leaves, confirmed on words
+       biased towards 0 and towards 1; sign-off's ``equiv`` proves the result)
    * - patch
      - ``3_patch.odb``
      - new registers as scan flops under their synthesized names, the carried gates as ``eco1_*``,
@@ -35,16 +36,18 @@ The steps
        core-clock leaf, and the gates left without a load swept
    * - placement
      - ``4_place.odb``
-     - spare sets, first places spread, legalization with every 1.0 cell locked (fill and decap
-       within 15 um of a first place give way), new flops stitched into the top's chains
+     - spare sets, first places spread on a grid clear of the macros' channels, each clock gate with
+       its registers, legalization with every 1.0 cell locked (fill and decap within 15 um of a first
+       place give way, except in the channels), new flops stitched into the top's chains
    * - routing
      - ``5_route.odb``
      - area recovered by downsizing, then only the nets whose pins changed, moved or were resized
        routed again
    * - repair
      - ``5_1_repair.odb``
-     - extraction, repair with the margins of the 1.0 ECO, only new and resized cells legalized,
-       their nets routed again
+     - extraction, repair with the margins of the 1.0 ECO; a 1.0 cell that repair sized up keeps its
+       place (fill gives way) or goes back to its size; new cells legalized; area recovered again
+       down to the target; the changed nets routed again
    * - final
      - ``6_final.*``
      - the top's own ``flow/finish.tcl``: database, DEF, netlist, GDS, parasitics
@@ -56,10 +59,18 @@ report::
    Found 20866 $equiv cells in equiv:
      Of those cells 20857 are proven and 9 are unproven.
 
-Carried logic: 214 gates (4 of them the counts' clock gates, ``sdlclkp_2`` with ``SCE`` on
-``scan_en`` like every other gate of the top) and the 36 registers, cut at 44 nets that 1.0 already
-has. Without the cut the read path's cone took 615 gates, because ABC maps the whole read multiplexer
-afresh. The patch swept 64 gates of the old read path (658.1 um2) and added 250 cells (2,130.8 um2).
+Carried logic: 350 gates (4 of them the counts' clock gates, ``sdlclkp_2`` with ``SCE`` on
+``scan_en`` like every other gate of the top, taken to ``sdlclkp_4`` in placement) and the 36
+registers, cut at 145 nets that 1.0 already has (``2_cones.rpt``: 27 candidate cuts that matched on
+even words were rejected on biased ones). Without any cut the read path's cone took 615 gates,
+because ABC maps the whole read multiplexer afresh. The patch swept 151 gates of the old read path
+(1,600.3 um2) and added 386 cells (2,942.8 um2).
+
+The first cones (builds a to j) matched nets on 256 even words alone and cut at 44 nets; 10 of those
+cuts joined nets that differ, functions that are 1 for few inputs, such as the address decodes. The
+layout of build j routed, and sign-off's ``equiv`` and ``rtl`` then found 40 registers changed and
+its gate-level runs read a wrong ID. A scratch check of both cone sets against twelve rounds of
+biased words (not in the repository) flagged those 10 cuts and passed the 145 of the new ones.
 
 Spare cells
 -----------
@@ -67,20 +78,27 @@ Spare cells
 The gates in the fan-in of the top's control registers (register file, ring node, lock control and
 arbiter), counted by family in 1.0's final netlist (``4_place_spare_kinds.rpt``): nand2 1,447, inv
 842, o21ai 782, nor2 605, nand3 243, a21oi 214, buf 213, xor2 93, o22ai 87. Each of the eight logic
-regions gets a set of 26 at the middle of its registers, shared out by those counts at the smallest
-drive, with three scan flops (``sdfrtp_1``): 3 sdfrtp, 8 nand2, 5 inv, 4 o21ai, 3 nor2, 1 nand3,
-1 a21oi, 1 xor2, and a tie cell whose low output holds every spare input. 208 spares and 8 ties,
-1,571.5 um2, marked do-not-touch and named ``spare_<region>_<family>_<n>``. 26 a region is 1% of the
-top's standard cells.
+regions gets a set at the middle of its registers, shared out by those counts at the smallest drive,
+with one scan flop (``sdfrtp_1``), and a tie cell whose low output holds every spare input; they are
+marked do-not-touch and named ``spare_<region>_<family>_<n>``.
+
+1% of the top's standard cells is 26 a region (208 spares, 1,571.5 um2, as builds a to j placed).
+The goal on cells added (at most 560, set before the ECO ran for 250 carried cells, 192 spares and
+ties, and repair) then could not hold the corrected patch of 386 cells, so the spares were cut to 15
+a region: 1 sdfrtp, 5 nand2, 3 inv, 3 o21ai, 2 nor2, 1 nand3; 120 spares and 8 ties, 740.7 um2,
+0.6% of the standard cells. The functional change came first, as the ECO's brief says.
 
 Area
 ----
 
-The top of run 042 stands at 44.996% of its L core (6,147,491 um2), 246 um2 under the 45%. The patch
-and the spares add 3,044 um2 net, and 400 um2 are kept for repair, so 3,209 um2 had to be recovered.
-The routing step downsizes cells to a smaller drive of their family where every scene keeps 3 ns of
-setup slack at the cell, the output slew stays under 0.6 ns and hold at its pins stays above 0.1 ns,
-on 1.0's extracted parasitics.
+The top of run 042 stands at 44.996% of its L core (6,147,491 um2), 234.9 um2 under the 45% by the
+ECO's own count of cells, diodes, taps and macros. In build q the patch and the spares add 2,093 um2
+net, and the routing step keeps 1,200 um2 for what comes after it, so it recovered 3,059 um2. It
+downsizes cells to a smaller drive of their family where every scene keeps 3 ns of setup slack at the
+cell, the output slew stays under 0.6 ns and hold at its pins stays above 0.1 ns, on 1.0's extracted
+parasitics. Repair then added more than the reserve (slew repair on the carried gates' routed nets,
+68 cells of 1.0 sized up in place), and a second recovery by the same rules took the top back under
+the target with 200 um2 left for antenna diodes. The final layout stands at 44.998%, 142 um2 under.
 
 Trials
 ------
@@ -121,33 +139,190 @@ Trials
      - see Where it stands
    * - g
      - the same flow again, with detailed routing's markers asked after every pass
-       (``-drc_report_iter_step 1``): 10,043 after the first pass, as in f, and no marker file
-       written; stopped
+       (``-drc_report_iter_step 1``): 10,043 after the first pass, as in f; stopped. The markers go to
+       ``5_route_drc.rpt-N.rpt``, which this build's notes missed (they said no marker file)
      - the congestion report below instead
+   * - h
+     - the grid of first places kept 40 um clear of the macros' edges, and the new flops' scan enables
+       on the nearest buffered copy of ``scan_en``: the new nets' global-route overflow fell from 804
+       (build g) to 3; recovery then found 3,047.9 of 3,209.3 um2 among 845 candidates, because the
+       patch now sits in the denser logic above bank 3, and stopped
+     - wider candidate pool
+   * - i
+     - 2.5 ns of setup slack in place of 3: 3,062.9 um2, still short; slack was not what bound it
+     - back to 3 ns, nets up to 250 um
+   * - j
+     - 342 cells recovered 3,214.3 um2; detailed routing: 3,202, 1,356, 1,237, 81, 1, 1, 0 violations
+       in seven passes, then two antenna rounds (21 and 1 violations) to none; 1,564 nets routed again,
+       18 minutes for the step
+     - the area and the function, below
+   * - j (sign-off)
+     - ``repair`` and ``final`` ran: setup +1.086 ns (func, ss), hold +0.050 ns (ff), but the top
+       stood at 45.0071% (842 um2 added after recovery: 80 in antenna diodes, 762 in repair), and a
+       sign-off run on a copy of that database failed ``equiv`` and ``rtl`` (40 registers: the
+       eight read-data bits, status bit 0 and the 32 counts), ``gatesim`` (ID read 0x41435151, the
+       counts' address read as unmapped), ``power`` and ``ir`` (their workload fails on the netlist),
+       ``frozen`` (six 1.0 cells that repair sized up were moved), ``clocks`` (298 ps of clock slew
+       at tt on the counts' flops, limit 150) and ``electrical`` (a net taken 820 um round a 100 um
+       span, 1.8 ns of slew)
+     - see below
+   * - k
+     - repair reserve 1,200 um2; stopped once j's sign-off showed the function wrong
+     - ``cones.py``: 4,096-bit words and every cut confirmed on biased words
+   * - l
+     - the cones carry 350 gates with 145 cuts (27 candidate cuts rejected), the patch adds 386 cells
+       and sweeps 151; spares cut to 15 a region for the ``cells_added`` goal; stopped for the clock
+       slew and the detour
+     - clock gates with their registers, channel fill kept
+   * - m
+     - placement blockages over the channels: every 1.0 cell under them failed the placement check
+       (DPL-0004)
+     - the channels keep their fill instead
+   * - n
+     - clock groups packed, no new cell in a channel, but the 386 cells on the grid at a fifth of its
+       area: 711 overflow of the new nets' global routes, much of it over bank 3; detailed routing ran
+       all 64 passes and ended with 29 shorts, all nets routed through bank 3's obstruction
+       (``5_route_drc.rpt`` and the markers of each pass, ``5_route_drc.rpt-N.rpt``)
+     - the patch's grid at a tenth (a global-route probe of that placement: 3 overflow)
+   * - o
+     - 329 cells recovered 3,059.2 um2; overflow 2; detailed routing 4,075, 1,272, 1,192, 20, 3, 3,
+       0 violations, three antenna rounds, 1,800 nets routed again, 27 minutes; then repair and final
+     - the result below
 
-Where it stands
----------------
+   * - o, repair
+     - 1.0 cells held do-not-touch through repair: it stopped at once (RSZ-3006, no buffer may go
+       before a do-not-touch load)
+     - settle each resized 1.0 cell instead
+   * - o, repair again
+     - 68 resized 1.0 cells kept in place (fill gives way), 15 back to their size; final: setup
+       +1.086 ns, hold +0.042 ns, but 45.0108% (repair added 1,864 um2 against the 1,200 kept), and
+       a sign-off run on a copy failed ``electrical`` (65 pins over the slew limit behind the 15 cells
+       put back), ``clocks`` (166.75 ps at tt on 8 count flops) and the ``nets_rerouted`` goal (3,065);
+       ``equiv``, ``rtl``, ``gatesim``, ``frozen`` (with the 151 swept gates excepted), ``drc`` and
+       ``lvs`` passed
+     - area recovered again after repair
+   * - p
+     - repair with that recovery (783.4 um2 over, 788.3 recovered by 153 cells); stopped for the
+       slew behind the cells put back
+     - ``repair_design`` again with the cells put back held
+   * - q
+     - the final build of this record, below
 
-Release 1.1 is not signed off. The ECO's steps run through recovery, and detailed routing of the
-changed nets does not converge, so there is no ``5_route.odb`` and nothing after it: no repair, final
-database, GDS, views, sign-off of ``acq_top_eco1`` or own checks on it. ``signoff/pending`` lists each
-sign-off check that waits for them, and ``eco1-own-checks`` the project's own.
+Build q
+-------
 
-The overflow of the new nets' global routes (``5_route_congestion_new.rpt`` of build g: 1,174 in
-732 gcells) lies almost all within the register file's area, x = 1,200 to 1,600 um and y = 400 to
-800 um (1,169 of it), and the nets that overflow most are the carried read path's (``eco1_net_*``, up to 86
-each) and the new count bits. The 1.0 top uses every track there, and the routed wires that stay in
-place leave the new nets no room; detailed routing then has to push existing wires aside pass after
-pass. Spreading the patch over five times its area (build f) took the first pass from 11,831 to
-10,043 violations and did not change that.
+``make final-acq_top_eco1`` from ``4_place.odb`` of build o: routing as o (329 cells recovered
+3,059.2 um2, 1,800 nets routed again, detailed routing 4,075 to 0 violations in seven passes, three
+antenna rounds); repair: 226 cells resized and 21 buffers and 6 hold buffers added, 68 resized 1.0
+cells kept in place and 15 put back (a second ``repair_design`` round buffered their loads), 171 more
+cells downsized for 880.8 um2, 1,264 nets routed again, detailed routing to 0 violations, one
+antenna round. The final stage's own timing: setup +1.039 ns (func, ss), +3.002 ns (shift),
++1.154 ns (bist); hold +0.045 ns (ff, every mode). ``make own-checks-eco1`` parts and the floorplan
+check: utilization 44.998% of the L core (142 um2 under the 45%), scan shift through all 20 chains
+(top chains 904, 906, 887 and 887 flops; the 8 spare flops, unused, are on no chain and the scan map
+and floorplan checks say so), four-state reset, the saturation run.
 
-What comes next, in this order: remove the wires of every net that crosses the overflowing gcells,
-so that global routing sees the whole demand there and routes those nets with the new ones (a local
-re-route, which raises ``nets_rerouted`` within its goal of 3,000); if that does not converge, place
-the carried read path where 1.0's global routes leave tracks, south of the register file, at the cost
-of longer nets. The stitched flops' scan enables go on the ``scan_en`` port's own net (38 pins over
-990 um), which is routed again whole; the nearest buffered copy would serve as it does for the
-clock gates.
+``signoff run signoff/acq_top_eco1.toml --record`` on build q (tool's own lines)::
+
+   OPEN  goals        7 of 8 items passed, 0 s
+           fail nets_rerouted: 3718 (at most 3000)
+   OPEN  clocks       21 of 24 items passed, 466 s
+           fail slew/func/tt_025C_1v80: 156.7 ps (at most 150), u_regfile.loss_count_q[30]_reg/CLK; 8 of 3411 pins over
+   FAIL  electrical   25 of 28 items passed, 400 s
+           fail slew/func/ss_100C_1v60: 3 pins over; worst eco1_20008_/A2 1.102 ns (at most 1), _19757_/A1 1.102 ns (at most 1)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL acq_top_eco1 (not signed off): 30 passed; failed: electrical; open: clocks, goals; not applicable: record
+
+The 30 that passed include ``equiv`` and ``rtl`` (the carried logic against the patched synthesis and
+RTL), ``gatesim`` (24 runs), ``frozen`` (ports, pins, outline, placement; the 151 swept gates excepted),
+``drc``, ``lvs``, ``antenna``, ``routing``, ``slack`` (69 items), ``power``, ``ir``, ``mutants``,
+``faults`` and ``rebuilt`` (the views committed in ``views/acq_top_eco1/`` equal the build's). The
+``electrical`` row was added to ``signoff/pending`` after this run; ``--only electrical`` then reads
+it as open. Flat timing with the 1.0 banks (``scripts/flat_timing.tcl`` on this run's folder):
+setup +1.054 ns and hold +0.044 ns in func, bank-boundary skew at most 162.5 ps against 250.
+
+Worst paths through the new cells (``make eco1-paths``, ``flow/acq_top_eco1/paths.tcl`` on the
+final database with the final stage's parasitics): setup +2.699 ns at ss, func, from
+``u_regfile.loss_count_q[16]_reg`` to ``u_regfile.loss_count_q[22]_reg`` through the saturating
+increment (17 gates, 9.110 ns of data path after 6.164 ns of clock); hold +0.242 ns at ff, from
+``u_regfile.select_loss_count_q[2]_reg`` into the next flop's scan input. The top's worst setup
+(+1.039 ns) is on 1.0's own paths.
+
+.. image:: images/eco1_region.png
+
+*The changed region of build q's GDS, about 190 x 180 um above bank 3: the 386 new cells in red and
+the register file's spare set in blue, over local interconnect and met1 (``make eco1-picture``).*
+
+Before and after
+----------------
+
+Release 1.0 is run 042's top as this build's ``signoff/acq_top.toml`` run measured it; release 1.1
+is build q's ``signoff/acq_top_eco1.toml`` run, but where a row names another source. Every mode met
+setup and hold at every corner in both, so each total negative slack is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1 (build q)
+   * - setup WNS, func / shift / bist at ss (ns)
+     - +1.072 / +2.997 / +1.077
+     - +1.025 / +3.010 / +1.029
+   * - setup TNS at ss, every mode (ns)
+     - 0
+     - 0
+   * - hold, func / shift / bist at ff (ns)
+     - +0.051 / +0.050 / +0.050
+     - +0.044 / +0.044 / +0.044
+   * - cells added / removed / resized / moved (goals 560 / - / 1,200 / 0)
+     - -
+     - 554 / 151 / 504 / 0
+   * - nets routed again (goal 3,000)
+     - -
+     - 3,718 (open)
+   * - placed cells, registers
+     - 21,003, 3,548
+     - 21,569, 3,584
+   * - utilization of the L core (floorplan check)
+     - 44.996%
+     - 44.998%
+   * - area recovered
+     - -
+     - 3,940.0 um2 by downsizing 500 cells (329 in routing, 3,059.2 um2; 171 after repair, 880.8
+       um2), all with at least 3 ns of setup slack left
+   * - DRC, router, antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - IR drop
+     - 0.568%
+     - 0.568%
+   * - power at tt
+     - 161.04 mW
+     - 160.98 mW
+   * - clock slew, worst (limit 150 ps at tt)
+     - 129.4 ps
+     - 156.7 ps (open)
+
+
+What is open in release 1.1
+---------------------------
+
+- ``clocks``: carrier 3's eight count flops see 156.7 ps of clock slew at tt. Their gate is an
+  ``sdlclkp_4`` and the group starts at one point, but legalization spreads it where 1.0's cells
+  leave sites. Next: place each group's flops in the nearest free rows as a block before
+  legalization, or split each gate's load with a clock buffer.
+- ``electrical``: three pins at 1.102 ns of slew behind ``wire8316``, a ``clkbuf_1`` that repair put
+  after ``_19502_``, one of the 15 cells of 1.0 that it had to put back to their size because a
+  neighbour stands where the larger drive would go. Next: a last repair round on the final
+  extraction, sizing the buffers that repair added.
+- ``goals``: 3,718 nets routed again against the goal of 3,000, which was set before the ECO ran for
+  the patch's nets and each downsized cell's. The corrected patch (386 cells, 145 cut nets), the
+  second recovery after repair and the neighbours that detailed routing moves took it over; the goal
+  stays as set. Fewer, larger savings in recovery (the routing step's first rule took buffers on
+  long nets, trial d) would route fewer nets.
+- The routing step (``route.tcl``) keeps its recovery inline, and ``recover.tcl`` repeats it for
+  the repair step: one should source the other once the routing step is run again.
 
 Release 1.0 in this build
 -------------------------
@@ -173,5 +348,4 @@ This OpenROAD also wrote a second congestion report into the working folder, nam
 command (``global_route -start_incremental``); the routing step now moves it to
 ``5_route_congestion_start.rpt``.
 
-Not run: gate-level simulation, equivalence, the ``rtl`` check and everything after them, for want of
-a final netlist.
+Those checks ran on the patched copy before the layout existed; build q's whole run is above.

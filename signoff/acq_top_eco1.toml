@@ -11,6 +11,30 @@ gds = "build/acq_top_eco1/6_final.gds"
 [frozen]
 start = "build/acq_top/6_final.odb"
 keep = ["ports", "pins", "outline", "placement"]
+# The 151 gates of 1.0's read path that the patch left without a load and swept, as
+# build/acq_top_eco1/reports/3_patch_removed.txt lists them (flow/acq_top_eco1/patch.tcl)
+except = [
+  "_19448_", "_19450_", "_19452_", "_19455_", "_19456_", "_19458_", "_19462_", "_19463_",
+  "_19464_", "_19465_", "_19468_", "_19469_", "_19473_", "_19474_", "_19478_", "_19481_",
+  "_19482_", "_19483_", "_19484_", "_19486_", "_19487_", "_19490_", "_19491_", "_19493_",
+  "_19494_", "_19496_", "_19497_", "_19498_", "_19499_", "_19500_", "_19501_", "_19504_",
+  "_19510_", "_19511_", "_19514_", "_19521_", "_19522_", "_19525_", "_19526_", "_19530_",
+  "_19531_", "_19532_", "_19533_", "_19534_", "_19535_", "_19540_", "_19542_", "_19544_",
+  "_19545_", "_19558_", "_19559_", "_19560_", "_19561_", "_19562_", "_19563_", "_19564_",
+  "_19567_", "_19569_", "_19577_", "_19581_", "_19583_", "_19584_", "_19588_", "_19590_",
+  "_19591_", "_19593_", "_19594_", "_19595_", "_19596_", "_19597_", "_19599_", "_19600_",
+  "_19601_", "_19602_", "_19604_", "_19605_", "_19607_", "_19608_", "_19609_", "_19610_",
+  "_19612_", "_19615_", "_19616_", "_19617_", "_19620_", "_19621_", "_19622_", "_19623_",
+  "_19625_", "_19626_", "_19627_", "_19628_", "_19629_", "_19632_", "_19633_", "_19634_",
+  "_19637_", "_19640_", "_19641_", "_19642_", "_19643_", "_19645_", "_19646_", "_19647_",
+  "_19648_", "_19649_", "_19650_", "_19651_", "_19652_", "_19653_", "_19656_", "_19657_",
+  "_19658_", "_19659_", "_20764_", "_20765_", "_20766_", "wire6152", "wire6177", "wire6293",
+  "wire6294", "wire6296", "wire6297", "wire6298", "wire6299", "wire6300", "wire6358", "wire6359",
+  "wire6360", "wire6361", "wire6363", "wire6366", "wire6368", "wire7553", "wire7568", "wire7569",
+  "wire7570", "wire7572", "wire7794", "wire7826", "wire7833", "wire7835", "wire7847", "wire7848",
+  "wire7849", "wire7850", "wire7851", "wire7859", "wire7860", "wire7861", "wire7875"
+]
+reason = "the carried read path replaces them, and the patch step sweeps each gate left without a load"
 
 # Targets of the ECO itself, set from the patched synthesis before the ECO ran:
 # the register comparison carries 214 gates and 36 registers and sweeps 57
@@ -245,3 +269,13 @@ plusargs = ["+test=saturation"]
 name = "eco1_clear_wins"
 patch = "tests/faults/eco1_clear_wins.patch"
 fails = "bench"
+
+# Release 1.1's hand-off views of the top, committed under views/ by make handoff-views,
+# against the ones this build made
+[[rebuilt]]
+committed = "views/acq_top_eco1/acq_top.lef"
+built = "build/acq_top_eco1/views/acq_top.lef"
+
+[[rebuilt]]
+committed = "views/acq_top_eco1/acq_top_*.lib"
+built = "build/acq_top_eco1/views/acq_top_*.lib"

@@ -21,12 +21,11 @@ its own once its views were built), and the project's own checks passed.
 
 **Release 1.1 is not signed off.** It adds the lock-loss counts `LOSS_COUNT<c>` (doc/interface.rst,
 Lock-loss counts) as a functional ECO on 1.0's routed top, with spare cells in each logic region
-([runs/044-eco1-loss-count.rst](runs/044-eco1-loss-count.rst)). The patch, its bench and model, and
-the ECO's steps from synthesis to routing are in place (`eco/acq_top_eco1/`, `flow/acq_top_eco1/`,
-`signoff/acq_top_eco1.toml`); the patched design passes the bench, coverage, mutants and its fault
-on the sign-off command, and the long saturation run. Detailed routing of the ECO's changed nets
-stalls at about 4,200 violations, so the ECO has no final database, and every sign-off check that
-needs one stands in `signoff/pending`.
+([runs/044-eco1-loss-count.rst](runs/044-eco1-loss-count.rst)). The ECO's steps now run from
+synthesis to GDS (`make final-acq_top_eco1`): the carried logic is proved equal to the patched RTL
+and the layout is clean, but the sign-off command still fails on three items listed below and in
+`signoff/pending`, so release 1.0 remains the one to integrate. Figures for 1.1 come from the
+build of 4fc17c8's flow (run 044, build q; record and views committed after it).
 
 What is closed:
 
@@ -36,16 +35,24 @@ What is closed:
   bank-boundary skew against 250 ps).
 - The review of 1.0 (doc/design_review.rst, E1 to E3): the hand-off SDCs in `views/` now stand
   alone, one a mode and corner with every budget resolved, each checked in OpenSTA against the
-  original constraints (E1); releases are named by commit (E2).
-- The ECO's function: `signoff run signoff/acq_top_eco1.toml --only lock,design,bench,coverage,mutants,faults`
-  passes (coverage 99.0% lines and 98.8% branches, mutants 29/30 and 19/20, fault `eco1_clear_wins`
-  caught), and CI runs its lock, design and bench checks.
+  original constraints (E1, on 1.1's top too); releases are named by commit (E2); the ECO pays for
+  its logic and a spare set in each of the top's eight logic regions inside the frozen outline, and
+  doc/handoff.rst lists the spares and the 142 um2 left (E3).
+- The ECO's function and layout (run 044, build q): the carried logic is proved equal to the patched
+  RTL and to its synthesis (`equiv`, `rtl`), and the gate-level runs, bench, coverage, mutants,
+  faults, frozen start (only the 151 swept gates removed, no cell moved), DRC, LVS, antenna, routing,
+  slack in every mode and corner, power and IR pass on the sign-off command; the final stage gives
+  setup +1.039 ns (func, ss) and hold +0.045 ns (ff). The project's own checks on the ECO's top pass:
+  scan shift through all 20 chains, four-state reset, floorplan (44.998% of 45%), the saturation
+  run, and flat timing with the 1.0 banks (bank-boundary skew at most 162.5 ps against 250). Release 1.1's views are in `views/acq_top_eco1/` and `views/release-1.1.sha256`, and the
+  sign-off's `rebuilt` check finds them equal to the build's.
 
 What is open:
 
-- Release 1.1's layout (review E3): routing, then repair, the final stage, sign-off of
-  `acq_top_eco1` and the project's own checks on it, its views and the release notes' 1.1 section.
-  The record lists the six trials and where routing stalls.
+- Release 1.1 is not signed off (`signoff/pending`): clock slew at tt on the count flops of one
+  carrier (`clocks`), three pins 0.1 ns over the slew limit behind a cell that repair had to put
+  back (`electrical`), and the ECO's goal on nets routed again (`goals`). The record says what
+  caused each and what would mend it.
 - The review's C4 is done only in part: the tree is still balanced at the clock stage, on global routes
   and in the ECO, and the 1.0 ECO still splits wide clock nets, re-hangs long feeds, repeats the SRAM
   clock pins' wires and trims the registers that face the banks (run 042).
