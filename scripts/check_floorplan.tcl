@@ -1,5 +1,7 @@
 # Floorplan and scan targets of the top and bank, as make floorplan-check runs them
 
+source [file join [file dirname [info script]] spare_flops.tcl]
+
 # Each level is checked in an OpenROAD session of its own
 if {![info exists ::env(FLOORPLAN_LEVEL)]} {
   set status 0
@@ -738,9 +740,7 @@ proc check_scan {level settings} {
   set spare_flops 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
-      # A spare flop of an ECO (named spare_*, its output unused) is no logic
-      # until a later ECO uses it, and joins a chain then.
-      if {[string match spare_* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+      if {[is_unused_spare_flop $inst]} {
         incr spare_flops
         continue
       }

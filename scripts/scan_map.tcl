@@ -1,5 +1,7 @@
 # Chain map of a placed or final database, with the checks of the scan targets
 
+source [file join [file dirname [info script]] spare_flops.tcl]
+
 set database $::env(SCAN_DB)
 set map_path $::env(SCAN_MAP)
 read_db $database
@@ -151,9 +153,7 @@ foreach inst [$block_db getInsts] {
     continue
   }
   if {[$master findMTerm SCD] ne "NULL"} {
-    # A spare flop of an ECO (named spare_*, its output unused) is no logic
-    # until a later ECO uses it, and joins a chain then.
-    if {[string match spare_* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+    if {[is_unused_spare_flop $inst]} {
       incr spare_flops
       continue
     }
