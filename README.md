@@ -106,6 +106,7 @@ the top is run 042's, built from the flow of 7cc18d4 and rebuilt identically in 
 | static IR drop | 2% top, 1% bank | bank 0.0086%, top 0.568% | 041 bank, 042 top |
 | power at tt | | bank 12.29 mW; top 161.04 mW with each SRAM at its 10 mW estimate | 041 bank, 042 top |
 | scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` from 042 |
+| release 1.1 top (ECO) sign-off | SIGNOFF PASS | not yet: 30 checks pass, `electrical` fails (3 pins at 1.102 ns slew), `clocks` (156.7 ps at tt) and the `nets_rerouted` goal (3,718 of 3,000) open; setup +1.025 ns at ss, hold +0.044 ns at ff; utilization 44.998%; flat bank-boundary skew at most 162.5 ps; scan 4 top chains of 904, 906, 887, 887 | 044 build q, flow of 4fc17c8 |
 | scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels: 20 chains in 2,294 shift cycles, the bank alone in 1,560; four-state pass | 042 |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, bank 29/30 and 16/20 | 042 top, 041 bank (doc/mutants.rst) |
 | coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | 042 top, 041 bank |
