@@ -322,7 +322,83 @@ What is open in release 1.1
   stays as set. Fewer, larger savings in recovery (the routing step's first rule took buffers on
   long nets, trial d) would route fewer nets.
 - The routing step (``route.tcl``) keeps its recovery inline, and ``recover.tcl`` repeats it for
-  the repair step: one should source the other once the routing step is run again.
+  the repair step: one should source the other once the routing step is run again. (Done in the
+  flow after build q, below: both steps source ``recover.tcl``.)
+
+After build q: where the rerouted nets came from, and the next flow (builds r to u)
+---------------------------------------------------------------------------------
+
+These builds came after build q's record and views were committed. None of them has yet run through
+to GDS and sign-off, so every figure of release 1.1 above is still build q's.
+
+**Where build q's rerouted nets came from.** A scratch comparison of the NETS sections of 1.0's and
+build q's final DEFs (a script outside the repository; it counts a net whose routing text differs)
+found 3,618 nets with new wiring and 151 nets removed, close to sign-off's 3,718: 434 new nets, 309
+nets whose pins changed, 1,535 nets of resized cells and 1,340 nets whose pins and cells are as in
+1.0 but whose wires the detailed router moved. The repair step alone changed 2,566 nets (1,155 of
+resized cells, 1,317 moved by the router). Before that step, 436 pins were over the slew limit on the
+routed extraction (up to 4.6 ns), nearly all on carried gates: synthesis had sized them for its own
+wire model, and the patch is spread at a tenth of its area, so their nets are long. Build q's 1.0
+cells that repair resized were mostly drivers of nets that the patch gave new loads.
+
+**What the flow on main does now.**
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - what happened
+     - fix
+   * - r
+     - each count flops' clock group legalized alone, before the other new cells, which were left
+       unplaced: the placer placed those too and failed (DPL-0036); held at their first places, they
+       kept the groups from the nearest sites (carrier 3's group over 53 x 117 um)
+     - the groups packed by the step itself
+   * - s
+     - each group packed into the runs of fill and decap nearest its registers' middle (a flop needs
+       11.5 um of free row; round the register file about half of every 32 um square is fill, but in
+       pieces): carrier 3's group still over 66 x 52 um
+     - the group's middle searched on a 15 um grid within 90 um, costed by the cells' half perimeter
+   * - t (placement)
+     - the four groups in 38.6 x 10.9, 37.7 x 24.5, 28.1 x 19.0 and 28.5 x 29.9 um (build q:
+       carrier 3 over 40 x 68 um); the carried gates and new registers sized up on the slow corner's
+       timer with wire parasitics from their places, to at most 0.5 ns of output slew: 155 cells,
+       11 still over
+     - (kept)
+   * - t (routing)
+     - ``flow/acq_top_eco1/landings.py`` lists the downsizes whose smaller drive still holds every
+       via that reaches the cell's pins (the DEF's only landings on li1); recovery takes those first.
+       683 cells recovered 4,245.3 um2 (the sizing above moved 1,185 um2 into this step), 324 of them
+       keeping their wires; 1,879 nets routed again; detailed routing 5,811 to 0 violations in six
+       passes, two antenna rounds, 19.5 minutes. But 466 of the 672 nets of the cells that kept
+       their wires were routed again all the same: the downsizes were made between
+       ``global_route -start_incremental`` and ``-end_incremental``. A scratch trial on 1.0's
+       database, 60 such downsizes made before a plain global route and a detailed route, left every
+       wire as it was (0 nets changed)
+     - recovery and wire removal before one plain global route; no incremental global route in
+       routing or repair
+   * - t (repair)
+     - 148 pins over the slew limit before repair (436 in q); repair resized 136 cells and added 12
+       buffers, 14 more after 14 cells of 1.0 went back to their size, and 9 hold buffers; no second
+       recovery was needed. The repair step changed 606 nets (2,566 in q), and the routed layout had
+       3,025 nets with new wiring against 1.0 (the scratch count above). On the routed extraction
+       29 pins on 7 nets were over the limit (up to 1.5 ns); the step's slew round, which only grew
+       drivers in place, mended none (a neighbour stood in the way of each), and the run stopped at
+       its end because its script had been edited while it ran
+     - the slew round sizes new drivers with legalization, grows a 1.0 driver in place or buffers
+       its loads with a buf_4, and judges each round on a new extraction
+   * - u
+     - the flow of the commit that adds this section (but for moving one procedure into
+       ``eco_procs.tcl``), started from build t's placement: its recovery, now made before any global
+       route, took 824 cells for 4,246.6 um2, 267 of them keeping their wires (build t: 683 and 324),
+       which may route more nets again than build t did; the cause was not yet read. The build had
+       not finished when that commit landed
+     - \-
+
+The placement step now also reads the functional SDC (its hash follows the top's SDCs), and the
+routing step sources ``recover.tcl`` in place of its own copy of the recovery. A wire-keeping
+downsize is recognised by ``remove_changed_wires``, whose signature comparison treats that master
+change alone as no change.
 
 Release 1.0 in this build
 -------------------------

@@ -55,7 +55,7 @@ $(ECO1_BUILD)/3_patch.odb: $(ECO1_BUILD)/hash/3_patch
 	@cat $(ECO1_BUILD)/reports/3_patch.rpt
 
 # New cells legalized, scan stitched, spares
-$(ECO1_BUILD)/hash/4_place: $(ECO1_BUILD)/3_patch.odb $(ECO1_SETUP) flow/$(ECO1)/place.tcl \
+$(ECO1_BUILD)/hash/4_place: $(ECO1_BUILD)/3_patch.odb $(ECO1_SETUP) $(acq_top_SDC) flow/$(ECO1)/place.tcl \
 		flow/$(ECO1)/eco_procs.tcl flow/load.tcl FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/4_place.odb: $(ECO1_BUILD)/hash/4_place
@@ -64,7 +64,7 @@ $(ECO1_BUILD)/4_place.odb: $(ECO1_BUILD)/hash/4_place
 
 # Area recovered, then the changed nets routed
 $(ECO1_BUILD)/hash/5_route: $(ECO1_BUILD)/4_place.odb build/acq_top/6_final.gds $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
-		flow/$(ECO1)/route.tcl flow/$(ECO1)/eco_procs.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl \
+		flow/$(ECO1)/route.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/landings.py flow/$(ECO1)/eco_procs.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl \
 		flow/scenes.tcl flow/load.tcl FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/hash/5_route
@@ -73,7 +73,7 @@ $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/hash/5_route
 
 # Repair on the ECO's own extraction
 $(ECO1_BUILD)/hash/5_1_repair: $(ECO1_BUILD)/5_route.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
-		flow/$(ECO1)/repair.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/eco_procs.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl \
+		flow/$(ECO1)/repair.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/landings.py flow/$(ECO1)/eco_procs.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl \
 		flow/grt_layers.tcl flow/scenes.tcl flow/load.tcl FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/5_1_repair.odb: $(ECO1_BUILD)/hash/5_1_repair

@@ -61,9 +61,25 @@ proc read_signatures {path} {
 }
 
 # Wires of the nets whose pins changed or moved since the given signatures; returns their count
-proc remove_changed_wires {reference} {
+# A cell in kept_swaps (cell name to master) that now has that master was
+# downsized where its pins still hold the wires (flow/acq_top_eco1/
+# landings.py): that change alone leaves a net's wire in place.
+proc remove_changed_wires {reference {kept_swaps {}}} {
   set count 0
   dict for {name pins} [net_signatures] {
+    if {[dict exists $reference $name] && [dict size $kept_swaps]} {
+      set pins [lmap pin $pins {
+        if {[llength $pin] == 5 && [dict exists $kept_swaps [lindex $pin 0]]
+            && [dict get $kept_swaps [lindex $pin 0]] eq [lindex $pin 2]} {
+          set was [lsearch -inline -index 0 -exact [dict get $reference $name] [lindex $pin 0]]
+          if {$was ne ""} {
+            lset pin 2 [lindex $was 2]
+          }
+        }
+        set pin
+      }]
+      set pins [lsort $pins]
+    }
     if {![dict exists $reference $name] || [dict get $reference $name] ne $pins} {
       set wire [[[ord::get_db_block] findNet $name] getWire]
       if {$wire ne "NULL"} {
@@ -157,6 +173,25 @@ proc smaller_masters {master} {
   return [lmap entry [lsort -real -index 0 $smaller] {lindex $entry 1}]
 }
 
+# Larger drives of a cell's family with the same pins, smallest first
+proc larger_masters {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> family drive]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set larger {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp {^(.*)_(\d+)$} [$candidate getName] -> other other_drive] && $other eq $family
+          && $other_drive > $drive && [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] eq $pins
+          && [get_lib_cells -quiet */[$candidate getName]] ne "" && ![dont_use [$candidate getName]]} {
+        lappend larger [list [master_area $candidate] $candidate]
+      }
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $larger] {lindex $entry 1}]
+}
+
 proc pin_setup_slack {pin} {
   return [get_property [get_pins $pin] slack_max]
 }
@@ -183,8 +218,10 @@ proc inst_hold_slack {inst} {
 # cell's first place are removed, 15 um round it at first and further while
 # legalization finds no room; fill comes back after routing. Returns the
 # fill cells removed and the last reach in um. Fill inside the boxes given
-# (DBU corners) stays, so that no cell is legalized there.
-proc legalize_with_room {cells {fill_kept_in {}}} {
+# (DBU corners) stays, so that no cell is legalized there. With check 0 the
+# placement check is left to a later call, for cells legalized while others
+# are held where they overlap.
+proc legalize_with_room {cells {fill_kept_in {}} {check 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set first_places {}
@@ -240,7 +277,7 @@ proc legalize_with_room {cells {fill_kept_in {}}} {
     dict for {inst status} $statuses {
       $inst setPlacementStatus $status
     }
-    if {!$failed} {
+    if {!$failed && $check} {
       set failed [catch {check_placement -verbose} message]
     }
     if {!$failed} {

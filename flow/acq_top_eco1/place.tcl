@@ -307,9 +307,12 @@ dict for {region cells} $region_spares {
 # In build j the 32 count registers, spread with the rest, hung on their four
 # sdlclkp_2 gates over about 100 um each, and their clock pins saw 298 ps of
 # slew at tt against the limit of 150 ps. Each gate goes to sdlclkp_4 (the
-# same pins), and its registers start at the group's middle, so that
-# legalization packs them round the gate.
+# same pins), and its registers start at the group's middle. In build q the
+# four groups, legalized together with the other 350 new cells, still took
+# sites over up to 40 x 68 um (carrier 3: 156.7 ps). Each group is now
+# packed first, below, before every other new cell is legalized.
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set clock_groups {}
 foreach inst $new_cells {
   set gated [$inst findITerm GCLK]
   if {$gated eq "NULL"} {
@@ -332,7 +335,60 @@ foreach inst $new_cells {
   foreach member $members {
     $member setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
   }
+  lappend clock_groups $members
 }
+
+# The carried gates sized for their loads before legalization
+# Synthesis gave the carried gates drives for its own wire model. On the
+# spread places their nets are longer: after routing, build q's repair found
+# 436 pins over the slew limit, nearly all on carried gates (up to 4.6 ns),
+# and sized 130 of them and added 25 buffers, whose changes routed 1,155
+# nets again and moved 1,317 others' wires in the repair step. Each carried
+# gate and new register is sized up here, on the slow corner's timer with
+# wire parasitics estimated from these places, until its output slew is at
+# most placed_slew_ns; the routed wires' detours are left to repair.
+set placed_slew_ns 0.5
+source $wire_rc
+set ::clock_tree_built 1
+read_constraints [dict get $mode_sdcs func]
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+estimate_parasitics -placement
+set sized {}
+foreach pass {1 2} {
+  foreach inst $new_cells {
+    if {[$inst findITerm GCLK] ne "NULL" || [output_slew $inst] <= $placed_slew_ns} {
+      continue
+    }
+    set original [[$inst getMaster] getName]
+    foreach master [larger_masters [$inst getMaster]] {
+      replace_cell [$inst getName] [$master getName]
+      if {[output_slew $inst] <= $placed_slew_ns} {
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $original && ![dict exists $sized [$inst getName]]} {
+      dict set sized [$inst getName] $original
+    }
+  }
+}
+set still_over 0
+foreach inst $new_cells {
+  if {[output_slew $inst] > $placed_slew_ns} {
+    incr still_over
+  }
+}
+puts "Placed sizing: [dict size $sized] new cells sized up, $still_over still over $placed_slew_ns ns"
 
 # New cells and spares legalized with the fill in the macros' channels kept,
 # every other cell locked
@@ -361,7 +417,179 @@ foreach keepout $keepouts {
   }
 }
 puts "Channels that keep their fill in legalization: [llength $filled_channels] of [llength $keepouts]"
-lassign [legalize_with_room [concat $new_cells $spares] $filled_channels] removed_fill fill_reach_um
+# The clock groups first, each packed into the free sites nearest its middle
+# In build q the four groups, legalized with the other 350 new cells, took
+# sites over up to 40 x 68 um (carrier 3's clock pins: 156.7 ps at tt).
+# Legalized alone, one group after the other, they spread further (53 x 117
+# um, build r): round the register file about half of every 32 um square is
+# fill, but in pieces, and a flop needs 11.5 um of free row. So the runs of
+# fill and decap in the rows within group_reach_um of a group's middle are
+# listed, and each cell, the gate first and then the largest flops, takes
+# the place in a run nearest that middle; the fill under it goes, and the
+# runs left over serve the next group. Runs in the channels that keep
+# their fill are left out. Packed at their registers' middle, the groups
+# still took up to 66 x 52 um (build s), so the middle is searched too.
+set group_reach_um 60.0
+# Fill and decap within reach of a point, by row: a dict of row to {left right inst}
+proc spacers_near {x y reach} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    if {abs([[$row getBBox] yMin] - $y) <= $reach} {
+      dict set rows [[$row getBBox] yMin] $row
+    }
+  }
+  set spacers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $x) > $reach || ![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    dict lappend spacers [dict get $rows [$box yMin]] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $spacers
+}
+# Runs of abutting fill and decap, as {row left right}, outside the boxes given
+proc free_runs {spacers kept_boxes} {
+  set runs {}
+  dict for {row pieces} $spacers {
+    set row_box [$row getBBox]
+    set merged {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+      lassign $piece left right
+      if {[llength $merged] && [lindex $merged end 1] == $left} {
+        lset merged end 1 $right
+      } else {
+        lappend merged [list $left $right]
+      }
+    }
+    foreach run $merged {
+      lassign $run left right
+      set in_channel 0
+      foreach kept $kept_boxes {
+        lassign $kept x_min y_min x_max y_max
+        if {$left < $x_max && $right > $x_min && [$row_box yMin] < $y_max && [$row_box yMax] > $y_min} {
+          set in_channel 1
+        }
+      }
+      if {!$in_channel} {
+        lappend runs [list $row $left $right]
+      }
+    }
+  }
+  return $runs
+}
+# Places for the cells in order, each in the run nearest the point; returns
+# the half perimeter of the cells' box and the places as {inst row x}
+proc plan_group {runs order x y} {
+  set places {}
+  set xs {}
+  set ys {}
+  foreach inst $order {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set index 0
+    foreach run $runs {
+      lassign $run row left right
+      if {$right - $left >= $width} {
+        set site [[$row getSite] getWidth]
+        set row_x [lindex [$row getOrigin] 0]
+        set row_y [[$row getBBox] yMin]
+        set place [expr {$row_x + (($x - $width / 2 - $row_x) / $site) * $site}]
+        set place [expr {max($left, min($right - $width, $place))}]
+        set distance [expr {abs($place + $width / 2 - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $index $place $row_y]
+        }
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      return ""
+    }
+    lassign $best distance index place row_y
+    lassign [lindex $runs $index] row left right
+    lappend places [list $inst $row $place]
+    lappend xs $place [expr {$place + $width}]
+    lappend ys $row_y [expr {$row_y + [[$inst getMaster] getHeight]}]
+    set runs [lreplace $runs $index $index [list $row $left $place] [list $row [expr {$place + $width}] $right]]
+  }
+  set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $half_perimeter $places]
+}
+# The group goes where its cells pack tightest: middles on a group_step_um
+# grid within group_search_um of its registers' middle are tried, each
+# costed by the cells' half perimeter and a fifth of its distance.
+set group_search_um 90.0
+set group_step_um 15.0
+proc pack_group {members kept_boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set search [expr {round($::group_search_um * $dbu)}]
+  set step [expr {round($::group_step_um * $dbu)}]
+  set reach [expr {round($::group_reach_um * $dbu)}]
+  lassign [[lindex $members 0] getLocation] x y
+  set spacers [spacers_near $x $y [expr {$search + $reach}]]
+  set smallest [tcl::mathfunc::min {*}[lmap member $members {[$member getMaster] getWidth}]]
+  set runs [lmap run [free_runs $spacers $kept_boxes] {
+    expr {[lindex $run 2] - [lindex $run 1] >= $smallest ? $run : [continue]}
+  }]
+  set order [concat [lrange $members 0 0] [lmap entry [lsort -integer -decreasing -index 0 \
+    [lmap member [lrange $members 1 end] {list [[$member getMaster] getWidth] $member}]] {lindex $entry 1}]]
+  set best ""
+  for {set dx -$search} {$dx <= $search} {incr dx $step} {
+    for {set dy -$search} {$dy <= $search} {incr dy $step} {
+      set plan [plan_group $runs $order [expr {$x + $dx}] [expr {$y + $dy}]]
+      if {$plan eq ""} {
+        continue
+      }
+      set cost [expr {[lindex $plan 0] + (abs($dx) + abs($dy)) / 5.0}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost {*}$plan]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free runs within $::group_search_um um for the group of [[lindex $members 0] getName]"
+  }
+  foreach entry [lindex $best 2] {
+    lassign $entry inst row place
+    set width [[$inst getMaster] getWidth]
+    set kept {}
+    foreach piece [dict get $spacers $row] {
+      lassign $piece piece_left piece_right spacer
+      if {$piece_left < $place + $width && $piece_right > $place} {
+        odb::dbInst_destroy $spacer
+      } else {
+        lappend kept $piece
+      }
+    }
+    dict set spacers $row $kept
+    $inst setOrient [$row getOrient]
+    $inst setLocation $place [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+  }
+}
+set grouped [concat {*}$clock_groups]
+set others [lmap inst [concat $new_cells $spares] {expr {$inst in $grouped ? [continue] : $inst}}]
+foreach members $clock_groups {
+  pack_group $members $filled_channels
+  set xs {}
+  set ys {}
+  foreach member $members {
+    set box [$member getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  puts [format "Clock group of %s: %d cells in %.1f x %.1f um" [[lindex $members 0] getName] [llength $members] \
+    [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]]
+}
+lassign [legalize_with_room $others $filled_channels] removed_fill fill_reach_um
 set in_channels 0
 foreach inst $new_cells {
   set box [$inst getBBox]
@@ -531,6 +759,8 @@ puts $report "spare_kinds $spare_kinds"
 puts $report [format "spare_area_um2 %.1f" $spare_area]
 puts $report "fill_removed $removed_fill"
 puts $report "fill_reach_um $fill_reach_um"
+puts $report "new_cells_sized [dict size $sized]"
+puts $report "new_cells_over_placed_slew $still_over"
 puts $report "new_flops_stitched $stitched"
 dict for {chain order} [chain_members] {
   puts $report "chain_${chain}_length [llength $order]"

@@ -30,8 +30,6 @@ set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-global_route
-global_route -start_incremental
 
 # Cells of 1.0, from the nets' pins in its signatures
 set start_cells {}
@@ -174,7 +172,8 @@ set over_um2 [expr {[used_area_um2] + 200.0 - $utilization * [core_area_um2]}]
 set recovered_um2 0.0
 set recovered_cells {}
 if {$over_um2 > 0} {
-  lassign [recover_area $over_um2 $new_cells $excluded] recovered_um2 recovered_cells
+  lassign [recover_area $over_um2 $new_cells $excluded [wire_keeping_downsizes $build/objects/5_1_repair_landings]] \
+    recovered_um2 recovered_cells
   puts [format "Repair: %.1f um2 over the target with 200 left for diodes, %.1f recovered by %d cells" \
     $over_um2 $recovered_um2 [llength $recovered_cells]]
   if {$recovered_um2 < $over_um2} {
@@ -188,12 +187,149 @@ foreach entry $recovered_cells {
 close $channel
 
 # Routing again for the nets whose pins changed or moved
-set rerouted [remove_changed_wires $signatures_before]
-global_route -end_incremental -congestion_report_file $build/reports/5_1_repair_congestion.rpt
+set kept [kept_swaps $recovered_cells]
+set rerouted [remove_changed_wires $signatures_before $kept]
+# Global routes of every net, made after all the changes: downsizes that
+# keep their wires lost them to an incremental global route (build t)
+global_route -allow_congestion -congestion_report_file $build/reports/5_1_repair_congestion.rpt
 fill_free_sites
 set route_arguments [list -output_drc $build/reports/5_1_repair_drc.rpt -verbose 1]
 route_eco
 set antenna_rounds [antenna_rounds route_eco]
+
+# Slew on the routed wires
+# Repair reads the parasitics of the nets that it changes from a wire-load
+# model (EST-0027), and routed wires take detours: in build q three pins
+# behind a clkbuf_1 that repair had added (wire8316) ended at 1.102 ns
+# against the limit of 1 ns, and in build t 29 pins on 7 nets at up to
+# 1.5 ns. The routed database is extracted again and each net over the limit
+# at any scene is mended by its driver's size, judged on the next
+# extraction, for two rounds at most: the driver takes the smallest larger
+# drive of its family whose strength is at least its present one times the
+# slew over 0.8 ns. A new cell may move (it is legalized); a cell of 1.0
+# grows in place, where fill gives way, or else keeps its size and a buf_4
+# at the middle of the net's loads drives them.
+proc slew_violations {} {
+  set worst {}
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} {
+      set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "no driver for the net of $pin_name, over the slew limit"
+      }
+      set name [[$driver getInst] getName]
+      if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
+        dict set worst $name $slew
+      }
+    }
+  }
+  return $worst
+}
+proc drive_of {master} {
+  return [expr {[regexp {_(\d+)$} [$master getName] -> drive] ? $drive : 0}]
+}
+proc stronger_master {inst slew} {
+  set drive [drive_of [$inst getMaster]]
+  set larger [lsort -integer -index 0 [lmap master [larger_masters [$inst getMaster]] {list [drive_of $master] $master}]]
+  foreach entry $larger {
+    if {[lindex $entry 0] >= max(1, $drive) * $slew / 0.8} {
+      return [lindex $entry 1]
+    }
+  }
+  return [expr {[llength $larger] ? [lindex $larger end 1] : ""}]
+}
+proc fits_in_place {inst} {
+  set box [$inst getBBox]
+  if {![in_a_row $box]} {
+    return ""
+  }
+  set fill {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other ne $inst && [overlaps $box [$other getBBox]]} {
+      if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+        return ""
+      }
+      lappend fill $other
+    }
+  }
+  return [list ok $fill]
+}
+set slew_rounds 0
+set slew_mends {}
+set violations {}
+for {set round 0} {$round < 3} {incr round} {
+  write_db $build/objects/5_1_repair_routed.odb
+  exec env EXTRACT_DB=$build/objects/5_1_repair_routed.odb EXTRACT_PREFIX=${prefix}_routed \
+    EXTRACT_CORNERS=[list $slow_corner max $fast_corner min] \
+    openroad -no_init -exit flow/extract.tcl > $build/reports/5_1_repair_extract_routed.log 2>@1
+  foreach scene $scenes {
+    read_spef -corner $scene ${prefix}_routed_[dict get $scene_corner $scene].spef
+  }
+  set violations [slew_violations]
+  puts "Slew round $round: [dict size $violations] nets over the slew limit: $violations"
+  if {![dict size $violations] || $round == 2} {
+    break
+  }
+  set signatures_slew [net_signatures]
+  set moved {}
+  dict for {name slew} $violations {
+    set inst [[ord::get_db_block] findInst $name]
+    set original [$inst getMaster]
+    set master [stronger_master $inst $slew]
+    if {$master ne ""} {
+      replace_cell $name [$master getName]
+    }
+    if {![dict exists $start_cells $name]} {
+      if {$master eq ""} {
+        error "no larger drive for $name, over the slew limit"
+      }
+      lappend moved $inst
+      lappend slew_mends [list $name [$original getName] [$master getName] moved]
+      continue
+    }
+    if {$master ne ""} {
+      set place [fits_in_place $inst]
+      if {$place ne ""} {
+        foreach other [lindex $place 1] {
+          odb::dbInst_destroy $other
+        }
+        lappend slew_mends [list $name [$original getName] [$master getName] in_place]
+        continue
+      }
+      replace_cell $name [$original getName]
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    set buffer_name slew_buffer_${round}_[llength $slew_mends]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -load_pins $loads \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]] -buffer_name $buffer_name
+    lappend moved [[ord::get_db_block] findInst $buffer_name]
+    lappend slew_mends [list $name [$original getName] sky130_fd_sc_hd__buf_4 buffered]
+  }
+  if {[llength $moved]} {
+    legalize_with_room $moved
+  }
+  remove_changed_wires $signatures_slew
+  global_route -allow_congestion -congestion_report_file $build/reports/5_1_repair_slew_congestion.rpt
+  route_eco
+  incr antenna_rounds [antenna_rounds route_eco]
+  incr slew_rounds
+}
 lassign [routed_violations $build/reports/5_1_repair_antennas.rpt] route_violations antenna_violations
 write_db $build/5_1_repair.odb
 
@@ -206,8 +342,12 @@ puts $report "start_cells_resized_in_place [llength $kept_in_place]"
 puts $report "start_cells_reverted [llength $reverted]"
 puts $report [format "recovered_um2 %.1f" $recovered_um2]
 puts $report "cells_recovered [llength $recovered_cells]"
+puts $report "cells_recovered_wires_kept [dict size $kept]"
 puts $report "fill_removed $removed_fill"
 puts $report "nets_rerouted $rerouted"
+puts $report "slew_rounds $slew_rounds"
+puts $report "slew_mends $slew_mends"
+puts $report "slew_nets_left [dict size $violations]"
 puts $report "antenna_rounds $antenna_rounds"
 puts $report "route_violations $route_violations"
 puts $report "antenna_violations $antenna_violations"

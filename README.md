@@ -25,7 +25,11 @@ Lock-loss counts) as a functional ECO on 1.0's routed top, with spare cells in e
 synthesis to GDS (`make final-acq_top_eco1`): the carried logic is proved equal to the patched RTL
 and the layout is clean, but the sign-off command still fails on three items listed below and in
 `signoff/pending`, so release 1.0 remains the one to integrate. Figures for 1.1 come from the
-build of 4fc17c8's flow (run 044, build q; record and views committed after it).
+build of 4fc17c8's flow (run 044, build q; record and views committed after it). The ECO's flow on
+main has changed since (run 044, "After build q"): its placement step has run and packs the count
+flops' clock groups, but its routing and repair steps have not yet run through to GDS, so `make
+final-acq_top_eco1` on this commit builds a layout that no run has measured, and the committed views
+of 1.1 are still build q's (sign-off's `rebuilt` will not match them until they are written again).
 
 What is closed:
 
@@ -52,7 +56,9 @@ What is open:
 - Release 1.1 is not signed off (`signoff/pending`): clock slew at tt on the count flops of one
   carrier (`clocks`), three pins 0.1 ns over the slew limit behind a cell that repair had to put
   back (`electrical`), and the ECO's goal on nets routed again (`goals`). The record says what
-  caused each and what would mend it.
+  caused each and what would mend it. The flow on main aims at all three (clock groups packed into
+  the nearest free rows, carried gates sized before routing, downsizes that keep their wires, a
+  slew round on the routed extraction); its first full build had not finished at this commit.
 - The review's C4 is done only in part: the tree is still balanced at the clock stage, on global routes
   and in the ECO, and the 1.0 ECO still splits wide clock nets, re-hangs long feeds, repeats the SRAM
   clock pins' wires and trims the registers that face the banks (run 042).
@@ -144,7 +150,7 @@ reroutes only the nets it changed, and then extracts and repairs twice more.
 both levels to GDS, the sign-off command on each, then `make own-checks`: chain maps, scan shift
 simulation, four-state simulation, flat timing, floorplan check on the placed and the final layouts,
 the stand-alone SDC checks, bank port-register spread), then the ECO's top (`make final-acq_top_eco1`,
-its sign-off, `make own-checks-eco1`). The ECO's build stops in its routing step for now (see
+its sign-off, `make own-checks-eco1`). The ECO's build does not yet give SIGNOFF PASS (see
 Releases). `make release-1.0` and `make release-1.1` build a release's hand-off views under
 `build/release-RELEASE/`: GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and one
 stand-alone SDC a mode and corner; `make handoff-views HANDOFF_RELEASE=1.0` copies the readable ones
