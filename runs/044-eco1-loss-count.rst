@@ -375,8 +375,7 @@ cells that repair resized were mostly drivers of nets that the patch gave new lo
        ``global_route -start_incremental`` and ``-end_incremental``. A scratch trial on 1.0's
        database, 60 such downsizes made before a plain global route and a detailed route, left every
        wire as it was (0 nets changed)
-     - recovery and wire removal before one plain global route; no incremental global route in
-       routing or repair
+     - recovery and wire removal before one plain global route (tried in build u, below)
    * - t (repair)
      - 148 pins over the slew limit before repair (436 in q); repair resized 136 cells and added 12
        buffers, 14 more after 14 cells of 1.0 went back to their size, and 9 hold buffers; no second
@@ -391,11 +390,14 @@ cells that repair resized were mostly drivers of nets that the patch gave new lo
      - the flow of the commit that adds this section (but for moving one procedure into
        ``eco_procs.tcl``), started from build t's placement: its recovery, now made before any global
        route, took 824 cells for 4,246.6 um2, 267 of them keeping their wires (build t: 683 and 324),
-       which may route more nets again than build t did; the cause was not yet read. The build had
-       not finished when that commit landed
+       which may route more nets again than build t did; the cause was not yet read. Its detailed
+       routing then stopped at once: the plain global route's guides were congested (DRT-0352)
+     - routing and repair go back to build t's incremental global route, recovery inside it; the
+       wire-keeping downsizes are then routed again as in build t (open)
      - \-
 
-The placement step now also reads the functional SDC (its hash follows the top's SDCs), and the
+The flow on main is build t's with the slew round above; its routing step ran in build t, its
+repair step's slew round has not run. The placement step now also reads the functional SDC (its hash follows the top's SDCs), and the
 routing step sources ``recover.tcl`` in place of its own copy of the recovery. A wire-keeping
 downsize is recognised by ``remove_changed_wires``, whose signature comparison treats that master
 change alone as no change.

@@ -26,6 +26,8 @@ report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -fields {
 report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_repair_electrical_before.rpt
 
 set signatures_before [net_signatures]
+global_route
+global_route -start_incremental
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -189,9 +191,10 @@ close $channel
 # Routing again for the nets whose pins changed or moved
 set kept [kept_swaps $recovered_cells]
 set rerouted [remove_changed_wires $signatures_before $kept]
-# Global routes of every net, made after all the changes: downsizes that
-# keep their wires lost them to an incremental global route (build t)
-global_route -allow_congestion -congestion_report_file $build/reports/5_1_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/5_1_repair_congestion.rpt
+if {[file exists "global_route -start_incremental"]} {
+  file rename -force "global_route -start_incremental" $build/reports/5_1_repair_congestion_start.rpt
+}
 fill_free_sites
 set route_arguments [list -output_drc $build/reports/5_1_repair_drc.rpt -verbose 1]
 route_eco
@@ -275,6 +278,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   set signatures_slew [net_signatures]
+  global_route -start_incremental
   set moved {}
   dict for {name slew} $violations {
     set inst [[ord::get_db_block] findInst $name]
@@ -325,7 +329,7 @@ for {set round 0} {$round < 3} {incr round} {
     legalize_with_room $moved
   }
   remove_changed_wires $signatures_slew
-  global_route -allow_congestion -congestion_report_file $build/reports/5_1_repair_slew_congestion.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_repair_slew_congestion.rpt
   route_eco
   incr antenna_rounds [antenna_rounds route_eco]
   incr slew_rounds

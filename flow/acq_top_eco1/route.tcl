@@ -25,6 +25,23 @@ set before [eco_figures]
 # Wires of the nets that the patch and placement steps changed
 set rerouted_patch [remove_changed_wires [read_signatures $build/objects/3_patch_start_signatures.txt]]
 
+# Global routes of the nets without wires, so that the router follows each resize
+# Routed wires use up the tracks round the new cells, so some gcells there
+# have none left (1,259 overflow on 258 new nets in the first trial). The
+# global routes go on with that overflow, and detailed routing, which may
+# move other nets' wires, settles it. The recovery's downsizes come inside
+# the incremental global route: made outside it (build u), the plain global
+# route left guides that detailed routing refused (DRT-0352). Inside it,
+# downsizes that keep their wires are routed again all the same (build t:
+# 466 of 672 nets); that is still open.
+global_route -allow_congestion -congestion_report_file $build/reports/5_route_congestion_new.rpt
+global_route -start_incremental
+# This OpenROAD writes another congestion report into the working folder,
+# under the name of the command above; it goes to the reports with the rest.
+if {[file exists "global_route -start_incremental"]} {
+  file rename -force "global_route -start_incremental" $build/reports/5_route_congestion_start.rpt
+}
+
 # Area budget: the target on the L core, less what stands now and what the
 # repair after routing may add
 set budget_um2 [expr {$utilization * [core_area_um2] - [used_area_um2]}]
@@ -63,17 +80,7 @@ set after_recovery [eco_figures]
 set rerouted_recovery [remove_changed_wires $signatures_before_recovery $kept]
 set rerouted [expr {$rerouted_patch + $rerouted_recovery}]
 
-# Global routes of every net, for the router to follow on the nets without wires
-# Routed wires use up the tracks round the new cells, so some gcells there
-# have none left (1,259 overflow on 258 new nets in the first trial). The
-# global routes go on with that overflow, and detailed routing, which may
-# move other nets' wires, settles it. The recovery's downsizes come before
-# this global route and outside any incremental one: made between
-# global_route -start_incremental and -end_incremental (build t), 466 of
-# the 672 nets of the cells that kept their wires were routed again all the
-# same, and in a trial on 1.0's database with 60 such downsizes made before
-# a plain global route, detailed routing left every wire as it was.
-global_route -allow_congestion -congestion_report_file $build/reports/5_route_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_route_congestion.rpt
 
 # Fill, detailed route and antennas
 fill_free_sites

@@ -26,8 +26,9 @@ synthesis to GDS (`make final-acq_top_eco1`): the carried logic is proved equal 
 and the layout is clean, but the sign-off command still fails on three items listed below and in
 `signoff/pending`, so release 1.0 remains the one to integrate. Figures for 1.1 come from the
 build of 4fc17c8's flow (run 044, build q; record and views committed after it). The ECO's flow on
-main has changed since (run 044, "After build q"): its placement step has run and packs the count
-flops' clock groups, but its routing and repair steps have not yet run through to GDS, so `make
+main has changed since (run 044, "After build q"): its placement and routing steps ran in build t
+(the placement packs the count flops' clock groups), but its repair step's new slew round has not run
+and no build of it has reached GDS, so `make
 final-acq_top_eco1` on this commit builds a layout that no run has measured, and the committed views
 of 1.1 are still build q's (sign-off's `rebuilt` will not match them until they are written again).
 
