@@ -218,10 +218,8 @@ proc inst_hold_slack {inst} {
 # cell's first place are removed, 15 um round it at first and further while
 # legalization finds no room; fill comes back after routing. Returns the
 # fill cells removed and the last reach in um. Fill inside the boxes given
-# (DBU corners) stays, so that no cell is legalized there. With check 0 the
-# placement check is left to a later call, for cells legalized while others
-# are held where they overlap.
-proc legalize_with_room {cells {fill_kept_in {}} {check 1}} {
+# (DBU corners) stays, so that no cell is legalized there.
+proc legalize_with_room {cells {fill_kept_in {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set first_places {}
@@ -277,7 +275,7 @@ proc legalize_with_room {cells {fill_kept_in {}} {check 1}} {
     dict for {inst status} $statuses {
       $inst setPlacementStatus $status
     }
-    if {!$failed && $check} {
+    if {!$failed} {
       set failed [catch {check_placement -verbose} message]
     }
     if {!$failed} {

@@ -69,6 +69,24 @@ proc in_a_row {box} {
   }
   return 0
 }
+# A cell's fill where its present size would stand: {ok FILL}, or "" if
+# another cell or a row's end is in the way
+proc fits_in_place {inst} {
+  set box [$inst getBBox]
+  if {![in_a_row $box]} {
+    return ""
+  }
+  set fill {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other ne $inst && [overlaps $box [$other getBBox]]} {
+      if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+        return ""
+      }
+      lappend fill $other
+    }
+  }
+  return [list ok $fill]
+}
 # Rounds: each 1.0 cell that repair resized is settled; the cells that went
 # back get do-not-touch and repair_design runs again, to buffer their loads
 # instead (build o left 65 pins over the slew limit on the 15 cells it had
@@ -90,26 +108,14 @@ for {set round 0} {$round < 4} {incr round} {
   set new_reverts 0
   foreach inst $resized_start_cells {
     set name [$inst getName]
-    set box [$inst getBBox]
-    set fill {}
-    set blocked [expr {![in_a_row $box]}]
-    foreach other [[ord::get_db_block] getInsts] {
-      if {$other eq $inst || ![overlaps $box [$other getBBox]]} {
-        continue
-      }
-      if {[[$other getMaster] getType] eq "CORE_SPACER"} {
-        lappend fill $other
-      } else {
-        set blocked 1
-      }
-    }
-    if {$blocked} {
+    set place [fits_in_place $inst]
+    if {$place eq ""} {
       replace_cell $name [dict get $masters_before $name]
       $inst setDoNotTouch 1
       lappend reverted $name
       incr new_reverts
     } else {
-      foreach other $fill {
+      foreach other [lindex $place 1] {
         odb::dbInst_destroy $other
       }
       lappend kept_in_place $name
@@ -244,22 +250,6 @@ proc stronger_master {inst slew} {
     }
   }
   return [expr {[llength $larger] ? [lindex $larger end 1] : ""}]
-}
-proc fits_in_place {inst} {
-  set box [$inst getBBox]
-  if {![in_a_row $box]} {
-    return ""
-  }
-  set fill {}
-  foreach other [[ord::get_db_block] getInsts] {
-    if {$other ne $inst && [overlaps $box [$other getBBox]]} {
-      if {[[$other getMaster] getType] ne "CORE_SPACER"} {
-        return ""
-      }
-      lappend fill $other
-    }
-  }
-  return [list ok $fill]
 }
 set slew_rounds 0
 set slew_mends {}
