@@ -1,3 +1,83 @@
+diff -ruN a/rtl/acq_arbiter.sv b/rtl/acq_arbiter.sv
+--- a/rtl/acq_arbiter.sv
++++ b/rtl/acq_arbiter.sv
+@@ -3,7 +3,10 @@
+ // registered first with its eligibility, its threshold test and its sum with
+ // the lock margin, then compared with the carrier's best and second best, and
+ // the decision is taken from the stored pair one cycle later. Each engine's
+-// stream only reaches its own two carriers, so the streams never meet.
++// stream only reaches its own two carriers, so the streams never meet. The
++// loss watch checks only a drain that holds the watched hypothesis, taken at
++// the drain's first count, so that a twin swap during a drain applies from the
++// next drain on.
+ module acq_arbiter
+   import acq_pkg::*;
+   import acq_score_pkg::*;
+@@ -53,13 +56,25 @@
+   logic [1:0][2:0] stream_rate;
+   logic [1:0] stream_eligible;
+   logic [1:0] stream_watched;
++  logic [1:0][HYP_WIDTH-1:0] stream_watch_hyp;
++  logic [NUM_CARRIERS-1:0][HYP_WIDTH-1:0] drain_watch_hyp;
+ 
+   always_comb begin
+     for (int e = 0; e < 2; e++) begin
+       stream_index[e] = {1'(e), score_carrier[e]};
+       stream_rate[e] = rate_of(score_hyp[e]);
+       stream_eligible[e] = !is_twin(score_hyp[e]) && !rate_mask[stream_index[e]][stream_rate[e]];
+-      stream_watched[e] = score_hyp[e] == watch_hyp[stream_index[e]];
++      stream_watch_hyp[e] = score_first[e] ? watch_hyp[stream_index[e]] : drain_watch_hyp[stream_index[e]];
++      stream_watched[e] = score_hyp[e] == stream_watch_hyp[e];
++    end
++  end
++
++  // Watched hypothesis of each drain
++  always_ff @(posedge clk_core) begin
++    for (int c = 0; c < NUM_CARRIERS; c++) begin
++      if (score_valid[c / 2] && score_first[c / 2] && (score_carrier[c / 2] == 1'(c % 2))) begin
++        drain_watch_hyp[c] <= watch_hyp[c];
++      end
+     end
+   end
+ 
+@@ -95,6 +110,8 @@
+   logic [NUM_CARRIERS-1:0][RANK_WIDTH-1:0] second_rank;
+   logic [NUM_CARRIERS-1:0][WINDOW_SCORE_WIDTH-1:0] watch_value;
+   logic [NUM_CARRIERS-1:0] decide_pending;
++  logic [NUM_CARRIERS-1:0] drain_held;
++  logic [NUM_CARRIERS-1:0] window_held;
+ 
+   logic [NUM_CARRIERS-1:0] hit;
+   logic [NUM_CARRIERS-1:0] better_than_best;
+@@ -106,6 +123,7 @@
+       hit[c] = candidate_valid[c / 2] && (candidate_carrier[c / 2] == 1'(c % 2));
+       better_than_best[c] = {candidate_rank[c / 2], candidate_hyp[c / 2]} < {best_rank[c], best_hyp[c]};
+       better_than_second[c] = candidate_rank[c / 2] < second_rank[c];
++      window_held[c] = candidate_watched[c / 2] || (drain_held[c] && !candidate_first[c / 2]);
+     end
+   end
+ 
+@@ -143,6 +161,7 @@
+   always_ff @(posedge clk_core or negedge rst_n) begin
+     if (!rst_n) begin
+       decide_pending <= '0;
++      drain_held <= '0;
+       decision_valid <= '0;
+       decision_lock <= '0;
+       decision_hyp <= '0;
+@@ -159,7 +178,11 @@
+           decision_hyp[c] <= best_hyp[c];
+         end
+ 
+-        window_valid[c] <= hit[c] && candidate_last[c / 2];
++        if (hit[c]) begin
++          drain_held[c] <= window_held[c];
++        end
++
++        window_valid[c] <= hit[c] && candidate_last[c / 2] && window_held[c];
+         if (hit[c] && candidate_last[c / 2]) begin
+           window_value[c] <= candidate_watched[c / 2] ? candidate_window[c / 2] : watch_value[c];
+         end
 diff -ruN a/rtl/acq_lock_control.sv b/rtl/acq_lock_control.sv
 --- a/rtl/acq_lock_control.sv
 +++ b/rtl/acq_lock_control.sv
