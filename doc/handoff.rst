@@ -337,7 +337,9 @@ found all 48 crossing paths under one of them, with none unlisted:
      - acknowledge of the handshake, two-flop ``acq_sync`` resetting to 1
    * - ``u_ring_node.ring_write_reg``, ``ring_address``, ``ring_write_data``
      - ``u_regfile.write_q_reg``, ``address_q``, ``write_data_q``
-     - qualified: loaded before the request rises and held until the acknowledge falls
+     - qualified: loaded on the ring edge that raises the request and held until the acknowledge falls;
+       taken only at the core edge after the synchronized request rises, at least two core cycles after
+       the request reaches the synchronizer, with the paths bounded to one core period
    * - ``u_regfile.core_read_data_q``, ``core_status_q``
      - ``u_ring_node.result_data_q``, ``result_unknown_reg``
      - qualified: stable while the acknowledge is high, taken on the synchronized acknowledge
@@ -466,8 +468,8 @@ ring, with frames addressed to node 0x51:
      - bit 31 failed, bit 16 the port of the first failure, bits 8:0 the first failing address
 
 The write frame of step 1 is the 20 bytes ``01 51 05 00 01 00 00``, eight gap bytes and five more, and
-the node answers with 0x01 in byte 19. A run takes 10,297 core cycles, which is 32 cycles for SRAM
-traffic to end, 2 x 10 x 512 march operations, and 24 cycles for the last compares and the release.
+the node answers with 0x01 in byte 19. A run takes 10,297 core cycles, which is the start cycle, 32
+cycles for SRAM traffic to end, 2 x 10 x 512 march operations, and 24 cycles for the last compares and the release.
 That is 129 us at 80 MHz, about 3,220 ring cycles or 161 frames, so a tester that polls every frame
 sees done after about 160 reads. While it runs, ``CARRIER_STATUS<c>`` shows bit 4 (held),
 ``vit<c>_valid`` and ``lock<c>_locked`` stay low, and every carrier restarts its search when BIST ends.

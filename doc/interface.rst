@@ -145,9 +145,9 @@ A pair moves in every cycle where ``vit<c>_valid`` and ``vit<c>_ready`` are both
 ``vit<c>_valid``, the data and the erase flags come straight from flops, and ``vit<c>_ready`` goes only
 into flops. While ``vit<c>_valid`` is high and ``vit<c>_ready`` low, the offered pair holds. The output
 can give one pair in every cycle for as long as ready is high and the carrier's replay has symbols.
-``vit<c>_valid`` is low while the carrier is not locked, during BIST and in core reset. Core reset also
-clears the offered pair: ``vit<c>_x``, ``vit<c>_y`` and both erase flags are 0 in reset and stay 0 until
-the first pair is offered (``rtl/acq_skid_buffer.sv``, output entry).
+``vit<c>_valid`` is low while the carrier is not locked, during BIST and in core reset.
+``vit<c>_x``, ``vit<c>_y`` and both erase flags are 0 in core reset and until the carrier first locks
+after it. While ``vit<c>_valid`` is low they carry no meaning.
 
 The pairs are the mother-code pairs (X, Y) of the carrier's stream, one for every input bit of the
 encoder, in order, de-rotated by the locked phase. At a punctured position the value is 0 and its erase
@@ -163,6 +163,8 @@ cycles after the cycle in which the last symbol of the deciding window was taken
 cycle, so ``vit<c>_valid`` is never high in a cycle where ``lock<c>_locked`` is low. At rate 5/6 the reported hypothesis is the member of the twin
 pair with phase 0 or 1, and the conjugation-unresolved status bit is set; after a twin swap command
 ``lock<c>_hyp`` shows the twin (index plus or minus 46) from the cycle in which the replay switches.
+A swap keeps the replay's place. Up to three pairs formed before it still leave with the old phase
+after ``lock<c>_hyp`` changes, and every later pair has the twin's phase. No pair is lost or repeated.
 
 Ring
 ~~~~
@@ -206,7 +208,7 @@ A frame is 20 bytes. ``ring_in_frame`` is high on byte 0 and low on the others.
 
 Bytes 15 to 19 are replaced only in a frame with command 0x01 or 0x02 and node address 0x51; every other
 frame passes unchanged. A new ``ring_in_frame`` before byte 19 starts a new frame, and the cut frame's
-status is never sent.
+status is never sent. A frame cut after byte 6 is still sent to the core. One cut earlier is not.
 
 The node sends the request to the core one ring cycle after byte 6 has been taken, through a four-phase
 handshake. An access takes at most 8 ring cycles when the core runs, so it ends within the gap. The
@@ -276,13 +278,16 @@ of any value to ``LOSS_COUNT<c>`` clears it and gets status 0x01.
      - ``BIST_CYCLES``
      - R
      - 0
-     - 15:0, core cycles of the last BIST run
+     - 15:0, core cycles of the last BIST run. During a run it counts the run's cycles from 1 in the
+       start cycle, then holds the run's length
    * - 0x10 + c
      - ``CARRIER_STATUS<c>``
      - R
      - 0
      - 0 locked, 1 conjugation unresolved, 2 replay overflow, 3 bank overrun, 4 held for BIST, 14:8
-       hypothesis, 17:16 valid windows
+       hypothesis, 17:16 valid windows of the current dwell, 0 to 3, updated at the end of each window's
+       drain. With ``HYP_SLOTS`` below 92 they return to 0 when the next dwell's first drain starts. Bit 1
+       changes one cycle ahead of bits 0 and 14:8.
    * - 0x14 + c
      - ``RATE_MASK<c>``
      - RW
@@ -308,6 +313,10 @@ The overflow and overrun bits are sticky and clear at the carrier's next restart
 taken by each carrier whose bit is 1. A swap command acts only on a carrier locked at rate 5/6 and is
 ignored otherwise. A write of ``RATE_MASK<c>`` takes effect at the carrier's next restart.
 
+The lock control takes a restart in one core cycle: the cycle after a command's write cycle, the loss
+cycle, or the first cycle in which BIST is done. The symbol taken at the rising edge that ends that
+cycle is the first of window 0 of the new search.
+
 Lock-loss counts
 ----------------
 
@@ -324,7 +333,8 @@ count, and so does a write of any value to the carrier's address, which gets sta
 read data bytes. A ring reset alone leaves the counts. A read returns the count as it was in the cycle
 in which the register file executes the access.
 
-A write to the register file executes in one core cycle, the write cycle. A clearing write acts in its
+A write to the register file executes in one core cycle, the write cycle. Every access, read or
+write, executes in one core cycle at the same point of the handshake. A clearing write acts in its
 write cycle. A restart command from ``COMMAND`` reaches the lock control one cycle after its write
 cycle, so it meets a loss when its write cycle is the cycle before the loss cycle.
 
@@ -408,6 +418,15 @@ Where requests meet
        further effect
    * - swap command and a loss of lock in the same cycle
      - the loss wins
+   * - one ``COMMAND`` write that asks for a restart and a swap of the same carrier, or for either with a
+       BIST start
+     - a carrier's restart bit wins over its swap bit; a BIST start holds every carrier whatever the
+       other bits ask
+   * - register write and a decision, a loss check or a restart
+     - a write of ``LOCK_THRESHOLD`` or ``LOCK_MARGIN`` while a window's counts drain may apply to that
+       window's decision or only to the next, and a write of ``LOSS_THRESHOLD`` or ``LOSS_WINDOWS``
+       likewise to that window's loss check; a ``RATE_MASK`` write applies to a restart taken after its
+       write cycle
    * - loss of lock and a clearing write of ``LOSS_COUNT<c>``, or a restart command, in the same cycle
      - see Lock-loss counts
 

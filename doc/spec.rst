@@ -192,7 +192,10 @@ it.
 Lock control keeps each carrier in SEARCH, LOCKED or HELD. On a lock it starts the replay and raises
 ``lock<c>_locked``. While LOCKED, the locked hypothesis's scaled window count is checked at every window,
 and ``LOSS_WINDOWS`` consecutive windows above ``LOSS_THRESHOLD`` return the carrier to SEARCH with a
-restart. A restart command does the same. HELD is the state during BIST.
+restart. A restart command does the same. Only a window whose drain holds the locked hypothesis is
+checked. With ``HYP_SLOTS`` below 92 a window of the other dwell neither counts as bad nor ends a run of
+bad windows. A twin swap applies to the checks from the next window's drain on. HELD is the state
+during BIST.
 
 From release 1.1 the register file counts each carrier's losses of lock in ``LOSS_COUNT<c>``. Only a
 return from LOCKED to SEARCH after ``LOSS_WINDOWS`` bad windows counts. A restart command, a twin swap,
@@ -233,14 +236,17 @@ finding R8).
 The reader's fetch pointer is the first symbol not yet in its prefetch registers. When a symbol is
 written while the write pointer is 2,048 or more ahead of the fetch pointer, the write replaces an
 unfetched symbol. The reader then drops its prefetch, restarts at the newest record, sets the sticky
-overflow flag and keeps the lock. Pairs already in the skid buffer still leave.
+overflow flag and keeps the lock. Pairs already formed, at most three (the depuncturer's pair register
+and the two skid entries), still leave.
 
 Ring node and registers
 -----------------------
 
 The ring node runs on ``clk_ring`` and forwards every byte two cycles later. For a frame addressed to it
-the node holds the command, register address and write data in registers without reset, and raises its
-request one ring cycle after the data. The request crosses to the core through a two-flop synchronizer
+the node holds the command, register address and write data in registers without reset, and loads them
+on the same ``clk_ring`` edge that raises its request. The register file takes them only at the core edge
+after its synchronized request rises, at least two core cycles after the request first reaches the
+synchronizer, and ``set_max_delay 12.5`` bounds their paths to one core period. The request crosses to the core through a two-flop synchronizer
 whose flops reset to 1, and the acknowledge crosses back the same way. Each side therefore takes the
 other side as busy after its own reset until it has seen the other side's signal low. The core side
 acts on a request only after it has seen the request low since its reset (second review, case 3).

@@ -108,7 +108,7 @@ reason = "request and acknowledge of the handshake, each through acq_sync in the
 scheme = "qualified"
 from = ["u_ring_node.ring_write_reg", "u_ring_node.ring_address[*]_reg", "u_ring_node.ring_write_data[*]_reg"]
 to = ["u_regfile.write_q_reg", "u_regfile.address_q[*]_reg", "u_regfile.write_data_q[*]_reg"]
-reason = "the ring node loads the access before it raises the request and holds it until the acknowledge falls; the register file takes it once, on its synchronized request"
+reason = "the ring node loads the access on the clk_ring edge that raises the request and holds it until the acknowledge falls; the register file takes it only at the core edge after its synchronized request rises, at least two core cycles after the request first reaches the synchronizer, and set_max_delay 12.5 bounds these paths to one core period, so loosening that bound would break the crossing"
 
 [[crossing]]
 scheme = "qualified"
