@@ -76,7 +76,7 @@
       "+test=follow",
       "+test=bist",
       "+test=bist +sram_fault=u_replay:100:7 +sram_read_fault=u_collar:96:2",
-      "+test=ring +seed=3",
+      "+test=ring +seed=3 +then=swap_loss",
       "+test=backlog",
       "+test=resets +seed=1",
       "+test=resets +seed=2"

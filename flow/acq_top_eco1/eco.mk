@@ -23,6 +23,33 @@ $(ECO1_BUILD)/src/applied: $(ECO1_BUILD)/hash/source
 	done
 	touch $@
 
+# The loss watch with two dwells: a copy of the patched sources with HYP_SLOTS at 46, and the bench's
+# test of that size (the sign-off bench runs at 92 slots only). The bench is split and compiled without
+# optimization, because an optimized build takes about eight minutes and the unoptimized run only about
+# 15 seconds.
+ECO1_SLOTS46 := $(ECO1_BUILD)/slots46
+ECO1_SLOTS46_FILES = $(patsubst $(ECO1_BUILD)/src/%,$(ECO1_SLOTS46)/%,$(shell $(PYTHON) -c 'import json; \
+  design = json.load(open("designs/$(ECO1).json")); print(" ".join(design["files"] + design["bench"]["files"]))'))
+ECO1_SLOTS46_MODELS := scripts/models/sky130_fd_sc_hd__sdlclkp_2.v tb/models/acq_sram_model.sv \
+  tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+
+.PHONY: eco1-bench-slots46
+eco1-bench-slots46: $(ECO1_BUILD)/src/applied
+	rm -rf $(ECO1_SLOTS46)
+	mkdir -p $(ECO1_SLOTS46)
+	cp -r $(ECO1_BUILD)/src/rtl $(ECO1_BUILD)/src/tb $(ECO1_SLOTS46)/
+	sed -i 's/HYP_SLOTS = 92;/HYP_SLOTS = 46;/' $(ECO1_SLOTS46)/rtl/acq_pkg.sv
+	grep -q 'HYP_SLOTS = 46;' $(ECO1_SLOTS46)/rtl/acq_pkg.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --output-split-cfuncs 1000 --output-groups $(JOBS) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -j $(JOBS) --top-module acq_tb --Mdir $(ECO1_SLOTS46)/obj -o bench \
+	  $(ECO1_SLOTS46_MODELS) $(ECO1_SLOTS46_FILES) > $(ECO1_SLOTS46)/build.log 2>&1 \
+	  || { tail -n 20 $(ECO1_SLOTS46)/build.log; exit 1; }
+	$(ECO1_SLOTS46)/obj/bench +test=dwell_loss +hyp_slots=46 +period_ns=12.5 > $(ECO1_SLOTS46)/run.log 2>&1
+	@grep "lock lost\|BENCH FAIL" $(ECO1_SLOTS46)/run.log || true
+	@grep -v "^- " $(ECO1_SLOTS46)/run.log | tail -n 1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(ECO1_SLOTS46)/run.log \
+	  || { echo "bench at 46 slots failed (see $(ECO1_SLOTS46)/run.log)"; exit 1; }
+
 ECO1_SETUP := flow/$(ECO1)/setup.tcl flow/acq_top/setup.tcl
 
 synth-$(ECO1): $(ECO1_BUILD)/1_synth.v
