@@ -27,15 +27,15 @@ taps-check:
 
 # Sign-off groups that need only the sources
 signoff-quick:
-	signoff run signoff/acq_bank.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/acq_bank.quick
-	signoff run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/acq_top.quick
+	signoff run signoff/acq_bank.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/acq_bank.quick
+	signoff run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/acq_top.quick
 	$(MAKE) eco1-source
-	signoff run signoff/acq_top_eco1.toml -j $(JOBS) --only lock,design,bench --out build/signoff/acq_top_eco1.quick
+	signoff run signoff/acq_top_eco1.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/acq_top_eco1.quick
 
 # Constraints and taps before routing
-signoff-early: place-acq_bank synth-acq_top
+signoff-early: place-acq_bank place-acq_top
 	signoff run signoff/acq_bank.toml -j $(JOBS) --early build/acq_bank/3_place.odb
-	signoff run signoff/acq_top.toml -j $(JOBS) --early build/acq_top/1_synth.v
+	signoff run signoff/acq_top.toml -j $(JOBS) --early build/acq_top/3_place.odb
 
 floorplan-check: place-acq_bank place-acq_top
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -70,7 +70,7 @@ formal:
 	  echo "$$proof: $$(cat build/formal/$$(basename $$proof .sby)/status)"; \
 	done
 
-ci: model-test taps-check path-excerpt-bad formal signoff-quick place-acq_bank signoff-early floorplan-check floorplan-check-bad
+ci: model-test taps-check path-excerpt-bad formal signoff-quick eco1-bench-slots46 place-acq_bank signoff-early floorplan-check floorplan-check-bad
 
 # Whole sign-off from a clean checkout: both levels to GDS, the command on each, then our own checks.
 # SIGNOFF_FLAGS=--release applies the release bars (the release-only fault runs, nothing may be open).

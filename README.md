@@ -137,10 +137,16 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, checks the generated constants, shows the worst-path excerpt failing on a
 bad report, runs the mutant equivalence proofs (`make formal`), runs `signoff run --only
-lock,design,bench,mutants` on both levels and `--only lock,design,bench` on the ECO's top on its
-patched copy, builds the bank through placement and the top through
-placement, runs `signoff run --early` on both, and holds the placed levels to the floorplan and scan
-targets with `scripts/check_floorplan.tcl` (and shows that check failing on each bad input).
+lock,design,bench,mutants,coverage` on both levels and on the ECO's top on its patched copy, runs the
+ECO's lock-loss test at 46 hypothesis slots (`make eco1-bench-slots46`), builds
+the bank to its final layout and views (the top's floorplan reads its abstract and Liberty) and the
+top through placement, runs `signoff run --early` on both placed databases, and holds the placed
+levels to the floorplan and scan targets with `scripts/check_floorplan.tcl` (and shows that check
+failing on each bad input).
+
+CI takes about 95 minutes, far over the 20 it aims at. The sign-off runs take about 55 of them, 13
+for each level and 30 for the ECO's top, whose 600,000-cycle saturation test also runs under coverage
+and mutants. The flow takes about 32, of which the bank's routing is 13.
 
 The top's final stage reads a post-route ECO (`flow/eco.tcl`, database `build/acq_top/5_1_eco.odb`)
 that routes detoured nets again, splits wide clock nets, moves long clock feeds up the tree and
