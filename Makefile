@@ -33,9 +33,10 @@ signoff-quick:
 	signoff run signoff/acq_top_eco1.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/acq_top_eco1.quick
 
 # Constraints and taps before routing
-signoff-early: place-acq_bank place-acq_top
+signoff-early: place-acq_bank place-acq_top synth-acq_top_eco1
 	signoff run signoff/acq_bank.toml -j $(JOBS) --early build/acq_bank/3_place.odb
 	signoff run signoff/acq_top.toml -j $(JOBS) --early build/acq_top/3_place.odb
+	signoff run signoff/acq_top_eco1.toml -j $(JOBS) --early build/acq_top_eco1/1_synth.v --out build/signoff/acq_top_eco1.early
 
 floorplan-check: place-acq_bank place-acq_top
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

@@ -140,7 +140,8 @@ bad report, runs the mutant equivalence proofs (`make formal`), runs `signoff ru
 lock,design,bench,mutants,coverage` on both levels and on the ECO's top on its patched copy, runs the
 ECO's lock-loss test at 46 hypothesis slots (`make eco1-bench-slots46`), builds
 the bank to its final layout and views (the top's floorplan reads its abstract and Liberty) and the
-top through placement, runs `signoff run --early` on both placed databases, and holds the placed
+top through placement, runs `signoff run --early` on both placed databases and on the ECO's
+synthesized top (its placement is an ECO step on the routed 1.0 top), and holds the placed
 levels to the floorplan and scan targets with `scripts/check_floorplan.tcl` (and shows that check
 failing on each bad input).
 
