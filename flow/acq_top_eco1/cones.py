@@ -224,9 +224,19 @@ def main():
     removed = sorted(name for name in old_registers - new_registers if not name.startswith("scan_lockup"))
     if removed:
         raise SystemExit(f"the patch removes registers, which this script does not sweep: {removed[:5]}")
-    changed_pins, changed_ports = unproven(report_path)
-    for register, pin in changed_pins:
-        if register not in old_registers or pin not in new.cells[register]["connections"]:
+    unproven_pins, changed_ports = unproven(report_path)
+
+    # A named wire whose function changed is carried inside the cones of the registers it feeds,
+    # which the comparison lists too
+    net_labels = {label for entries in new.names.values() for _, label in entries}
+    changed_pins = []
+    changed_wires = []
+    for register, pin in unproven_pins:
+        if register in old_registers and pin in new.cells[register]["connections"]:
+            changed_pins.append((register, pin))
+        elif register not in new.cells and f"{register}.{pin}" in net_labels:
+            changed_wires.append(f"{register}.{pin}")
+        else:
             raise SystemExit(f"unproven point {register}.{pin} is no register pin of both netlists")
     if changed_ports:
         raise SystemExit(f"changed output ports are not carried: {changed_ports}")
@@ -325,6 +335,8 @@ def main():
     for name in gates:
         kinds[new.cells[name]["type"]] = kinds.get(new.cells[name]["type"], 0) + 1
     print(f"register pins changed {len(changed_pins)}, registers added {len(added)}")
+    for wire in changed_wires:
+        print(f"changed wire {wire}")
     print(f"gates carried {len(gates)}, cut at released nets {len(new.cuts)}")
     print(f"candidate cuts that biased words rejected {rejected}")
     for register, pin in changed_pins:
