@@ -11,38 +11,48 @@ gds = "build/acq_top_eco1/6_final.gds"
 [frozen]
 start = "build/acq_top/6_final.odb"
 keep = ["ports", "pins", "outline", "placement"]
-# The 151 gates of 1.0's read path that the patch left without a load and swept, as
-# build/acq_top_eco1/reports/3_patch_removed.txt lists them (flow/acq_top_eco1/patch.tcl)
+# The 221 gates and 2 antenna diodes of 1.0's read path and loss watch that the patch left
+# without a load and swept, as build/acq_top_eco1/reports/3_patch_removed.txt lists them
+# (flow/acq_top_eco1/patch.tcl)
 except = [
-  "_19448_", "_19450_", "_19452_", "_19455_", "_19456_", "_19458_", "_19462_", "_19463_",
-  "_19464_", "_19465_", "_19468_", "_19469_", "_19473_", "_19474_", "_19478_", "_19481_",
-  "_19482_", "_19483_", "_19484_", "_19486_", "_19487_", "_19490_", "_19491_", "_19493_",
-  "_19494_", "_19496_", "_19497_", "_19498_", "_19499_", "_19500_", "_19501_", "_19504_",
-  "_19510_", "_19511_", "_19514_", "_19521_", "_19522_", "_19525_", "_19526_", "_19530_",
-  "_19531_", "_19532_", "_19533_", "_19534_", "_19535_", "_19540_", "_19542_", "_19544_",
-  "_19545_", "_19558_", "_19559_", "_19560_", "_19561_", "_19562_", "_19563_", "_19564_",
-  "_19567_", "_19569_", "_19577_", "_19581_", "_19583_", "_19584_", "_19588_", "_19590_",
-  "_19591_", "_19593_", "_19594_", "_19595_", "_19596_", "_19597_", "_19599_", "_19600_",
-  "_19601_", "_19602_", "_19604_", "_19605_", "_19607_", "_19608_", "_19609_", "_19610_",
-  "_19612_", "_19615_", "_19616_", "_19617_", "_19620_", "_19621_", "_19622_", "_19623_",
-  "_19625_", "_19626_", "_19627_", "_19628_", "_19629_", "_19632_", "_19633_", "_19634_",
-  "_19637_", "_19640_", "_19641_", "_19642_", "_19643_", "_19645_", "_19646_", "_19647_",
-  "_19648_", "_19649_", "_19650_", "_19651_", "_19652_", "_19653_", "_19656_", "_19657_",
-  "_19658_", "_19659_", "_20764_", "_20765_", "_20766_", "wire6152", "wire6177", "wire6293",
-  "wire6294", "wire6296", "wire6297", "wire6298", "wire6299", "wire6300", "wire6358", "wire6359",
-  "wire6360", "wire6361", "wire6363", "wire6366", "wire6368", "wire7553", "wire7568", "wire7569",
-  "wire7570", "wire7572", "wire7794", "wire7826", "wire7833", "wire7835", "wire7847", "wire7848",
-  "wire7849", "wire7850", "wire7851", "wire7859", "wire7860", "wire7861", "wire7875"
+  "ANTENNA_417", "ANTENNA_655", "_19448_", "_19450_", "_19452_", "_19455_", "_19456_", "_19458_",
+  "_19462_", "_19463_", "_19464_", "_19465_", "_19468_", "_19469_", "_19471_", "_19473_",
+  "_19474_", "_19476_", "_19477_", "_19478_", "_19480_", "_19481_", "_19482_", "_19483_",
+  "_19484_", "_19486_", "_19487_", "_19490_", "_19491_", "_19493_", "_19494_", "_19496_",
+  "_19497_", "_19498_", "_19499_", "_19500_", "_19501_", "_19506_", "_19507_", "_19509_",
+  "_19510_", "_19511_", "_19514_", "_19521_", "_19522_", "_19524_", "_19526_", "_19530_",
+  "_19531_", "_19532_", "_19533_", "_19534_", "_19535_", "_19538_", "_19539_", "_19540_",
+  "_19542_", "_19543_", "_19544_", "_19545_", "_19548_", "_19551_", "_19553_", "_19554_",
+  "_19558_", "_19559_", "_19560_", "_19561_", "_19562_", "_19563_", "_19564_", "_19569_",
+  "_19572_", "_19574_", "_19575_", "_19576_", "_19577_", "_19584_", "_19586_", "_19588_",
+  "_19590_", "_19593_", "_19594_", "_19595_", "_19596_", "_19597_", "_19599_", "_19600_",
+  "_19601_", "_19602_", "_19604_", "_19608_", "_19609_", "_19610_", "_19612_", "_19615_",
+  "_19616_", "_19617_", "_19625_", "_19626_", "_19627_", "_19628_", "_19629_", "_19632_",
+  "_19633_", "_19634_", "_19637_", "_19638_", "_19639_", "_19640_", "_19642_", "_19643_",
+  "_19645_", "_19646_", "_19648_", "_19649_", "_19650_", "_19651_", "_19652_", "_19653_",
+  "_19655_", "_19656_", "_19657_", "_19658_", "_19659_", "_20758_", "_20759_", "_20760_",
+  "_20761_", "_20764_", "_20765_", "_20766_", "_21463_", "_21464_", "_21465_", "_21467_",
+  "_21468_", "_21469_", "_21471_", "_21472_", "_21473_", "_21476_", "_21477_", "_21478_",
+  "_21479_", "_21480_", "_21481_", "_21483_", "_21484_", "_21485_", "_21487_", "_21488_",
+  "_21489_", "_21490_", "_21491_", "_21615_", "_21617_", "_21618_", "_21619_", "_21621_",
+  "_21622_", "_21623_", "_21625_", "_21626_", "_21627_", "_21628_", "_21629_", "_21630_",
+  "_21631_", "_21632_", "_21633_", "_21634_", "_21636_", "_21637_", "_21638_", "_21640_",
+  "_21641_", "_21642_", "_21643_", "_21644_", "wire6013", "wire6152", "wire6177", "wire6284",
+  "wire6293", "wire6295", "wire6296", "wire6297", "wire6298", "wire6299", "wire6300", "wire6358",
+  "wire6359", "wire6360", "wire6361", "wire6362", "wire6363", "wire6364", "wire6365", "wire6366",
+  "wire6367", "wire6368", "wire7553", "wire7568", "wire7569", "wire7570", "wire7572", "wire7794",
+  "wire7807", "wire7826", "wire7833", "wire7834", "wire7835", "wire7847", "wire7848", "wire7849",
+  "wire7850", "wire7851", "wire7859", "wire7860", "wire7861", "wire7875", "wire7958"
 ]
-reason = "the carried read path replaces them, and the patch step sweeps each gate left without a load"
+reason = "the carried read path and loss watch replace them, and the patch step sweeps each gate left without a load"
 
-# Targets of the ECO itself, set from the patched synthesis before the ECO ran:
-# the register comparison carries 214 gates and 36 registers and sweeps 57
-# cells of the old read path (flow/acq_top_eco1/cones.py on the placed test copy)
+# Targets of the ECO itself, set from the patch before placement: the patch step
+# adds 628 cells (560 carried gates and 68 registers, the loss counts and the
+# loss watch's repair) and sweeps 223 (build/acq_top_eco1/reports/3_patch.rpt)
 [[goal]]
 figure = "cells_added"
-max = 560
-# 250 carried cells, 192 spares and their ties, and up to 118 cells that repair may add
+max = 802
+# the 628 patched cells, 120 spares and 8 ties, and up to 46 cells that repair may add
 
 [[goal]]
 figure = "cells_moved"
