@@ -7,10 +7,17 @@ Release 1.1 (not released)
 --------------------------
 
 Release 1.1 adds ``LOSS_COUNT<c>`` at ring address 0x18 + c, each carrier's count of lock losses
-(doc/interface.rst, Lock-loss counts), and raises ``ID`` to 0x41435102. It is a functional ECO on
+(doc/interface.rst, Lock-loss counts), and raises ``ID`` to 0x41435102. It also repairs the loss
+check, which now reads only a window whose drain holds the locked hypothesis and applies a twin swap
+from the next window's drain on (doc/spec.rst, Scoring and lock). In release 1.0 a twin swap back
+whose request meets the drain of a bad window can leave that window unchecked, so the lock falls one
+window late, and a design built with ``HYP_SLOTS`` below 92 would lose no lock after more than three
+bad windows. It is a functional ECO on
 release 1.0's routed top, with a spare set in each of the top's eight logic regions (15 spares and a
-tie cell each), and the banks keep their 1.0 databases and views. Its record is
-``runs/044-eco1-loss-count.rst``; the figures here are its build q, from the flow of commit 4fc17c8.
+tie cell each), and the banks keep their 1.0 databases and views. Its records are
+``runs/044-eco1-loss-count.rst`` and ``runs/045-eco1-loss-check.rst``. The figures here are run 044's
+build q, from the flow of commit 4fc17c8, which has the loss counts alone; the patch with the loss
+check's repair has not yet been laid out to GDS.
 
 ``make final-acq_top_eco1`` builds it from 1.0's final top in six scripted steps (synthesis of the
 patched copy, register comparison and cones, patch, placement, routing, repair) and the top's own

@@ -20,10 +20,13 @@
 # gave 3,047.9 of the 3,209.3 um2 (build h; 3,062.9 with 2.5 ns of slack,
 # build i), so nets up to 250 um are taken too. Build q routed 3,718 nets
 # again against the goal of 3,000, 1,535 of them the nets of resized cells.
-set recover_setup_ns 3.0
+# With the loss watch's repair in the patch, 3 ns and 250 um gave 5,546.6 of
+# the 6,404.1 um2 needed (build v), so cells with 2 ns to spare and nets up
+# to 400 um are taken too.
+set recover_setup_ns 2.0
 set recover_slew_ns 0.6
 set recover_hold_ns 0.1
-set recover_span_um 250.0
+set recover_span_um 400.0
 # Cells round the patch are left alone, because their nets would be routed
 # again where the new ones already crowd the tracks.
 set recover_margin_um 50.0

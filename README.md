@@ -15,22 +15,23 @@ layouts, netlists and parasitics are those of run 042 (record [runs/042-top-boun
 built from the flow of 7cc18d4, and a clean checkout of 7cc18d4 reproduced them in run 043
 ([runs/043-release-clean-checkout.rst](runs/043-release-clean-checkout.rst)) with SIGNOFF PASS on both
 levels under the release bars. `make final-acq_bank final-acq_top` and `make release-1.0` still build
-it: in this commit's build (run 044) both final netlists matched `views/release-1.0.sha256` byte for
-byte, the bank and the 1.0 top passed the sign-off command again (the top's `rebuilt` check in a run of
-its own once its views were built), and the project's own checks passed.
+it: in run 044's build both final netlists matched `views/release-1.0.sha256` byte for byte, the bank
+and the 1.0 top passed the sign-off command again (the top's `rebuilt` check in a run of its own once
+its views were built), and the project's own checks passed. Run 045's build matched the checksums
+again (the sign-off command was not run on it).
 
 **Release 1.1 is not signed off.** It adds the lock-loss counts `LOSS_COUNT<c>` (doc/interface.rst,
-Lock-loss counts) as a functional ECO on 1.0's routed top, with spare cells in each logic region
-([runs/044-eco1-loss-count.rst](runs/044-eco1-loss-count.rst)). The ECO's steps now run from
-synthesis to GDS (`make final-acq_top_eco1`): the carried logic is proved equal to the patched RTL
-and the layout is clean, but the sign-off command still fails on three items listed below and in
-`signoff/pending`, so release 1.0 remains the one to integrate. Figures for 1.1 come from the
-build of 4fc17c8's flow (run 044, build q; record and views committed after it). The ECO's flow on
-main has changed since (run 044, "After build q"): its placement and routing steps ran in build t
-(the placement packs the count flops' clock groups), but its repair step's new slew round has not run
-and no build of it has reached GDS, so `make
-final-acq_top_eco1` on this commit builds a layout that no run has measured, and the committed views
-of 1.1 are still build q's (sign-off's `rebuilt` will not match them until they are written again).
+Lock-loss counts) and repairs the loss check's choice of windows (doc/spec.rst, Scoring and lock) as
+one functional ECO on 1.0's routed top, with spare cells in each logic region
+([runs/044-eco1-loss-count.rst](runs/044-eco1-loss-count.rst),
+[runs/045-eco1-loss-check.rst](runs/045-eco1-loss-check.rst)). Both changes are in the patches under
+`eco/acq_top_eco1/`, and their bench tests pass on the patched RTL. The committed layout figures and
+views of 1.1 are still run 044's build q, which has the loss counts alone; the patch with both
+changes had not yet been built to GDS at this commit (run 045: its first build stopped in the routing
+step, whose area recovery found 5,546.6 of the 6,404.1 um2 that the larger patch needs, and the
+recovery now takes cells with 2 ns of slack and nets up to 400 um). `make final-acq_top_eco1` on this
+commit therefore builds a layout that no run has measured, and sign-off's `rebuilt` will not match
+the committed views until they are written again. Release 1.0 remains the one to integrate.
 
 What is closed:
 
@@ -43,7 +44,7 @@ What is closed:
   original constraints (E1, on 1.1's top too); releases are named by commit (E2); the ECO pays for
   its logic and a spare set in each of the top's eight logic regions inside the frozen outline, and
   doc/handoff.rst lists the spares and the 142 um2 left (E3).
-- The ECO's function and layout (run 044, build q): the carried logic is proved equal to the patched
+- The ECO's function and layout with the loss counts alone (run 044, build q): the carried logic is proved equal to the patched
   RTL and to its synthesis (`equiv`, `rtl`), and the gate-level runs, bench, coverage, mutants,
   faults, frozen start (only the 151 swept gates removed, no cell moved), DRC, LVS, antenna, routing,
   slack in every mode and corner, power and IR pass on the sign-off command; the final stage gives
@@ -54,12 +55,15 @@ What is closed:
 
 What is open:
 
-- Release 1.1 is not signed off (`signoff/pending`): clock slew at tt on the count flops of one
-  carrier (`clocks`), three pins 0.1 ns over the slew limit behind a cell that repair had to put
-  back (`electrical`), and the ECO's goal on nets routed again (`goals`). The record says what
-  caused each and what would mend it. The flow on main aims at all three (clock groups packed into
-  the nearest free rows, carried gates sized before routing, downsizes that keep their wires, a
-  slew round on the routed extraction); its first full build had not finished at this commit.
+- Release 1.1 is not signed off (`signoff/pending`, build q's figures): clock slew at tt on the count
+  flops of one carrier (`clocks`), three pins 0.1 ns over the slew limit behind a cell that repair
+  had to put back (`electrical`), and the ECO's goal on nets routed again (`goals`). The flow on main
+  aims at all three (clock groups packed into the nearest free rows, carried gates sized before
+  routing, downsizes that keep their wires, a slew round on the routed extraction), but no build of
+  the patch with both changes has reached GDS yet. That patch adds 628 cells and sweeps 223 (386 and
+  151 in build q), so the ECO must recover about 6,400 um2 by downsizing, and the goals on resized
+  cells (1,200) and rerouted nets (3,000) are at risk; the goal on cells added was corrected to the
+  larger patch (802, was 560).
 - The review's C4 is done only in part: the tree is still balanced at the clock stage, on global routes
   and in the ECO, and the 1.0 ECO still splits wide clock nets, re-hangs long feeds, repeats the SRAM
   clock pins' wires and trims the registers that face the banks (run 042).
@@ -145,9 +149,9 @@ synthesized top (its placement is an ECO step on the routed 1.0 top), and holds 
 levels to the floorplan and scan targets with `scripts/check_floorplan.tcl` (and shows that check
 failing on each bad input).
 
-CI takes about 95 minutes, far over the 20 it aims at. The sign-off runs take about 55 of them, 13
-for each level and 30 for the ECO's top, whose 600,000-cycle saturation test also runs under coverage
-and mutants. The flow takes about 32, of which the bank's routing is 13.
+CI takes about 75 minutes (a clean clone of d01196d, run 045), far over the 20 it aims
+at. Most of it is the sign-off runs with mutants and coverage, the ECO's top longest because its
+600,000-cycle saturation test also runs under both, and the bank's flow to its views.
 
 The top's final stage reads a post-route ECO (`flow/eco.tcl`, database `build/acq_top/5_1_eco.odb`)
 that routes detoured nets again, splits wide clock nets, moves long clock feeds up the tree and
