@@ -72,7 +72,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # synchronizer or in a register that a synchronized handshake loads. One core
 # period bounds the skew between a handshake and its data.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-# Same bound from the ring to the core
+# Same bound from the ring to the core. The ring node loads the access on the
+# edge that raises its request, and the register file takes it at the core edge
+# after its synchronized request rises, at least two core cycles after the
+# request reaches the synchronizer. That holds only while these paths take at
+# most one core period, so loosening this bound would break the crossing.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # No hold check across the asynchronous crossing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
