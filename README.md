@@ -18,7 +18,8 @@ levels under the release bars. `make final-acq_bank final-acq_top` and `make rel
 it: in run 044's build both final netlists matched `views/release-1.0.sha256` byte for byte, the bank
 and the 1.0 top passed the sign-off command again (the top's `rebuilt` check in a run of its own once
 its views were built), and the project's own checks passed. Run 045's build matched the checksums
-again (the sign-off command was not run on it).
+again (the sign-off command was not run on it); the top's SDCs have gained a comment since (bd1f6f9),
+and no build has been made from that commit.
 
 **Release 1.1 is not signed off.** It adds the lock-loss counts `LOSS_COUNT<c>` (doc/interface.rst,
 Lock-loss counts) and repairs the loss check's choice of windows (doc/spec.rst, Scoring and lock) as
