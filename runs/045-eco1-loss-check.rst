@@ -142,5 +142,10 @@ count-flop clock groups into 23.5 x 24.5 to 42.8 x 21.8 um and sizes 273 new cel
        in x and 600 and 650 um in y, against bank 3's obstruction and pins (``drain_overrun[3]``)
        and on nets of the patch (``eco1_net_n6774`` and others). The global route had ended with
        congestion (GRT-0115), and its guides for these nets cross the bank's edge
-     - not yet found: which new cells or recovered cells put nets there, and whether the larger
-       recovery's 400 um nets or the patch's new places crowd bank 3's channel
+     - read after the stall on ``objects/5_route_recovered.odb``: the nets with the most violations
+       join the loss watch's new registers (``u_arbiter.drain_watch_hyp[*]_reg``, placed at y 745 to
+       760 um) and carried gates at y 750 to 950 um, just north of bank 3's top edge (y 701.8 um),
+       and recovered 1.0 cells of the same region. The stalled violations lie inside the bank's
+       outline, where the global route, allowed to end congested, led their guides across the bank's
+       met1 to met4 obstruction. Not yet tried: keeping the new cells and the recovery out of a band
+       along that edge, or a global route there that may not overflow into the bank
