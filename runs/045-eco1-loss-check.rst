@@ -136,9 +136,9 @@ count-flop clock groups into 23.5 x 24.5 to 42.8 x 21.8 um and sizes 273 new cel
        5,546.6 um2, 314 of them keeping their wires, and the step stopped
      - recovery takes cells with 2 ns of slack and nets up to 400 um
    * - w
-     - (running at the last commit of this record) recovery took 939 cells for 6,408.6 um2, 326 of
-       them keeping their wires. Detailed routing went from 10,973 violations to 326 in 18 passes
-       and stalled there: 310 shorts and 14 spacing violations, nearly all between 1,200 and 1,400 um
+     - recovery took 939 cells for 6,408.6 um2, 326 of them keeping their wires. Detailed routing
+       went from 10,973 violations to 326 in 18 passes, stayed there and rose to 385 in the next,
+       and the run was stopped. At 326: 310 shorts and 14 spacing violations, nearly all between 1,200 and 1,400 um
        in x and 600 and 650 um in y, against bank 3's obstruction and pins (``drain_overrun[3]``)
        and on nets of the patch (``eco1_net_n6774`` and others). The global route had ended with
        congestion (GRT-0115), and its guides for these nets cross the bank's edge

@@ -31,7 +31,7 @@ views of 1.1 are still run 044's build q, which has the loss counts alone; the p
 changes had not yet been built to GDS at this commit (run 045: its first build stopped in the routing
 step, whose area recovery found 5,546.6 of the 6,404.1 um2 that the larger patch needs; with the
 recovery taking cells with 2 ns of slack and nets up to 400 um, the second build's detailed routing
-stalled at 326 violations against bank 3's edge, cause not yet found). `make final-acq_top_eco1` on this
+stalled at 326 violations inside bank 3's outline and was stopped). `make final-acq_top_eco1` on this
 commit therefore builds a layout that no run has measured, and sign-off's `rebuilt` will not match
 the committed views until they are written again. Release 1.0 remains the one to integrate.
 
