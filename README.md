@@ -32,8 +32,8 @@ changes had not yet been built to GDS at this commit (run 045: its first build s
 step, whose area recovery found 5,546.6 of the 6,404.1 um2 that the larger patch needs; with the
 recovery taking cells with 2 ns of slack and nets up to 400 um, the second build's detailed routing
 stalled at 326 violations inside bank 3's outline and was stopped). `make final-acq_top_eco1` on this
-commit therefore builds a layout that no run has measured, and sign-off's `rebuilt` will not match
-the committed views until they are written again. Release 1.0 remains the one to integrate.
+commit runs build w's flow, whose detailed routing does not converge, and sign-off's `rebuilt` will
+not match the committed views until they are written again. Release 1.0 remains the one to integrate.
 
 What is closed:
 
