@@ -335,10 +335,10 @@ def main():
     for name in gates:
         kinds[new.cells[name]["type"]] = kinds.get(new.cells[name]["type"], 0) + 1
     print(f"register pins changed {len(changed_pins)}, registers added {len(added)}")
-    for wire in changed_wires:
-        print(f"changed wire {wire}")
     print(f"gates carried {len(gates)}, cut at released nets {len(new.cuts)}")
     print(f"candidate cuts that biased words rejected {rejected}")
+    for wire in changed_wires:
+        print(f"changed wire {wire}")
     for register, pin in changed_pins:
         print(f"changed {register}/{pin}")
     for name in added:
