@@ -11,9 +11,10 @@ Release 1.1 adds ``LOSS_COUNT<c>`` at ring address 0x18 + c, each carrier's coun
 check, which now reads only a window whose drain holds the locked hypothesis and applies a twin swap
 from the next window's drain on (doc/spec.rst, Scoring and lock). In release 1.0 a twin swap back
 whose request meets the drain of a bad window can leave that window unchecked, so the lock falls one
-window late, and a design built with ``HYP_SLOTS`` below 92 would lose no lock after more than three
-bad windows. It is a functional ECO on
-release 1.0's routed top, with a spare set in each of the top's eight logic regions (15 spares and a
+window late. Built with ``HYP_SLOTS`` below 92, release 1.0's loss check would never lose a lock with
+``LOSS_WINDOWS`` of 4 to 7, and with 2 or 3 would lose it late whenever a window of the other dwell
+falls between the bad ones. It is a functional ECO on release
+1.0's routed top, with a spare set in each of the top's eight logic regions (15 spares and a
 tie cell each), and the banks keep their 1.0 databases and views. Its records are
 ``runs/044-eco1-loss-count.rst`` and ``runs/045-eco1-loss-check.rst``. The figures here are run 044's
 build q, from the flow of commit 4fc17c8, which has the loss counts alone; the patch with the loss
