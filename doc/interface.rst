@@ -420,8 +420,8 @@ Where requests meet
      - the loss wins
    * - one ``COMMAND`` write that asks for a restart and a swap of the same carrier, or for either with a
        BIST start
-     - a carrier's restart bit wins over its swap bit; a BIST start holds every carrier whatever the
-       other bits ask
+     - a carrier's restart bit wins over its swap bit. In a write that starts BIST the restart and swap
+       bits act as they would alone, and the hold follows one cycle later.
    * - register write and a decision, a loss check or a restart
      - a write of ``LOCK_THRESHOLD`` or ``LOCK_MARGIN`` while a window's counts drain may apply to that
        window's decision or only to the next, and a write of ``LOSS_THRESHOLD`` or ``LOSS_WINDOWS``
