@@ -11,11 +11,11 @@ gds = "build/acq_top_eco1/6_final.gds"
 [frozen]
 start = "build/acq_top/6_final.odb"
 keep = ["ports", "pins", "outline", "placement"]
-# The 221 gates and 2 antenna diodes of 1.0's read path and loss watch that the patch left
-# without a load and swept, as build/acq_top_eco1/reports/3_patch_removed.txt lists them
-# (flow/acq_top_eco1/patch.tcl)
+# The 221 gates of 1.0's read path and loss watch that the patch left without a load and swept,
+# as build/acq_top_eco1/reports/3_patch_removed.txt lists them (flow/acq_top_eco1/patch.tcl).
+# The two antenna diodes that went with them are not listed: the check counts no diode as a change.
 except = [
-  "ANTENNA_417", "ANTENNA_655", "_19448_", "_19450_", "_19452_", "_19455_", "_19456_", "_19458_",
+  "_19448_", "_19450_", "_19452_", "_19455_", "_19456_", "_19458_",
   "_19462_", "_19463_", "_19464_", "_19465_", "_19468_", "_19469_", "_19471_", "_19473_",
   "_19474_", "_19476_", "_19477_", "_19478_", "_19480_", "_19481_", "_19482_", "_19483_",
   "_19484_", "_19486_", "_19487_", "_19490_", "_19491_", "_19493_", "_19494_", "_19496_",

@@ -98,8 +98,9 @@ proc remove_changed_wires {reference {kept_swaps {}}} {
 # the next run in that session came back to those same 4,140 and then held
 # them through its last 60 passes, each taking no time; with the wires of all
 # 2,399 nets that the markers named removed and routed again, twice, it came
-# back to 4,140 each time (run 047). So the pin's net is written to
-# the step's $access_nets_file and the session ends with status 3;
+# back to 4,140 each time (run 047). So the pin's net is written to the
+# access-nets file that restarts.sh names in ACCESS_NETS_FILE, and the
+# session ends with status 3;
 # flow/acq_top_eco1/restarts.sh runs the step again, and the step takes that
 # net's wire off with the others before its global routes
 # (remove_access_wires).

@@ -106,19 +106,28 @@ proc clock_port {inst} {
 
 # The clock leaf of the nearest ungated register on the given port, for a
 # new register or clock gate at that place
+# A leaf behind one of 1.0's balancing delay cells (clock_delay*, a clkbuf_1
+# or a delay buffer for one or a few sinks) is left out: in run 047, 14 new
+# arbiter registers joined clk_core_delay8101 and its clkbuf_1 gave them
+# 338 ps of clock slew at tt. A leaf also takes at most leaf_new_sinks new
+# sinks, and the next nearest register's leaf takes the rest.
+set leaf_new_sinks 16
 set ungated_registers {}
 foreach inst [$block getInsts] {
   if {![is_register $inst] || [[$inst findITerm CLK] getNet] eq "NULL"} {
     continue
   }
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]
+        && ![string match clock_delay* [[$iterm getInst] getName]]} {
       lappend ungated_registers [list $inst {*}[location $inst]]
     }
   }
 }
 
+set leaf_sinks_added {}
 proc clock_leaf {port point} {
+  global leaf_sinks_added leaf_new_sinks
   lassign $point x y
   set candidates {}
   foreach entry $::ungated_registers {
@@ -127,8 +136,11 @@ proc clock_leaf {port point} {
   }
   foreach candidate [lsort -integer -index 0 $candidates] {
     set inst [lindex $candidate 1]
-    if {[clock_port $inst] eq $port} {
-      return [[$inst findITerm CLK] getNet]
+    set net [[$inst findITerm CLK] getNet]
+    set added [expr {[dict exists $leaf_sinks_added [$net getName]] ? [dict get $leaf_sinks_added [$net getName]] : 0}]
+    if {$added < $leaf_new_sinks && [clock_port $inst] eq $port} {
+      dict set leaf_sinks_added [$net getName] [incr added]
+      return $net
     }
   }
   error "no register on $port"
@@ -406,6 +418,7 @@ foreach inst [dict values $created] {
 set report [open $build/reports/3_patch.rpt w]
 puts $report "cells_added [dict size $created]"
 puts $report "cells_removed [llength $removed]"
+puts $report "clock_leaves_joined $leaf_sinks_added"
 puts $report [format "area_added_um2 %.1f" $added_area]
 puts $report [format "area_removed_um2 %.1f" $removed_area]
 puts $report "seconds [stage_seconds]"

@@ -8,7 +8,7 @@ source flow/grt_layers.tcl
 source flow/fill.tcl
 source flow/acq_top_eco1/eco_procs.tcl
 source flow/acq_top_eco1/recover.tcl
-set access_nets_file $build/objects/5_1_repair_access_nets.txt
+set access_nets_file $::env(ACCESS_NETS_FILE)
 
 # Extraction in a session of its own, because it rewrites the wires it reads
 file mkdir $build/objects
@@ -162,8 +162,8 @@ if {[llength $changed_cells]} {
 # reserve of 1,200 (226 cells resized, mostly the carried gates for slew;
 # 68 cells of 1.0 sized up in place; 21 buffers; antenna diodes) and left
 # it at 45.0108%. More cells with slack to spare are taken down in place,
-# by the routing step's rules, until 200 um2 are left for the diodes of the
-# antenna rounds below.
+# by the routing step's rules, until 300 um2 are left for the diodes of the
+# antenna rounds and the slew mends below.
 set new_cells {}
 set channel [open $build/reports/3_patch_added.txt r]
 foreach line [split [string trim [read $channel]] "\n"] {
@@ -185,19 +185,20 @@ foreach name [concat $kept_in_place $reverted] {
 # takes cells 25 um from the patch with nets up to 800 um, still last in the
 # order of area saved per um of net, and with 1.5 ns of setup slack to spare
 # (release 1.0's worst setup slack is +1.072 ns, run 042). They gave
-# 1,686.6 um2 from 173 cells, but detailed routing below then stalled at 4,140
-# violations round the patch (run 046), so this step is not yet known to end.
+# 1,686.6 um2 from 173 cells (runs 046 and 047). With 200 um2 left, run 047's
+# slew mends took the top to 45.0002%.
 set recover_setup_ns 1.5
 set recover_margin_um 25.0
 set recover_span_um 800.0
-set over_um2 [expr {[used_area_um2] + 200.0 - $utilization * [core_area_um2]}]
+set reserve_um2 300.0
+set over_um2 [expr {[used_area_um2] + $reserve_um2 - $utilization * [core_area_um2]}]
 set recovered_um2 0.0
 set recovered_cells {}
 if {$over_um2 > 0} {
   lassign [recover_area $over_um2 $new_cells $excluded [wire_keeping_downsizes $build/objects/5_1_repair_landings]] \
     recovered_um2 recovered_cells
-  puts [format "Repair: %.1f um2 over the target with 200 left for diodes, %.1f recovered by %d cells" \
-    $over_um2 $recovered_um2 [llength $recovered_cells]]
+  puts [format "Repair: %.1f um2 over the target with %.0f left for diodes and slew mends, %.1f recovered by %d cells" \
+    $over_um2 $reserve_um2 $recovered_um2 [llength $recovered_cells]]
   if {$recovered_um2 < $over_um2} {
     error [format "recovered %.1f of %.1f um2" $recovered_um2 $over_um2]
   }
@@ -229,12 +230,14 @@ set antenna_rounds [antenna_rounds route_eco]
 # against the limit of 1 ns, and in build t 29 pins on 7 nets at up to
 # 1.5 ns. The routed database is extracted again and each net over the limit
 # at any scene is mended by its driver's size, judged on the next
-# extraction, for two rounds at most: the driver takes the smallest larger
+# extraction, for three rounds at most: the driver takes the smallest larger
 # drive of its family whose strength is at least its present one times the
 # slew over 0.8 ns. A new cell may move (it is legalized); a cell of 1.0
 # grows in place, where fill gives way. A cell of 1.0 that cannot, or a new
-# cell already at its largest drive, keeps its size, and a buf_4 at the
-# middle of the net's loads drives them.
+# cell already at its largest drive, keeps its size, and a buf_4 halfway
+# between the driver and the middle of the net's loads drives them. (At the
+# loads' middle, in run 047, eco1_20353_ still drove 220 um of wire to its
+# buffer, and a second buffer went beside the first: 1.293 ns.)
 proc slew_violations {} {
   set worst {}
   utl::teeStringBegin
@@ -271,7 +274,7 @@ proc stronger_master {inst slew} {
 set slew_rounds 0
 set slew_mends {}
 set violations {}
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   write_db $build/objects/5_1_repair_routed.odb
   exec env EXTRACT_DB=$build/objects/5_1_repair_routed.odb EXTRACT_PREFIX=${prefix}_routed \
     EXTRACT_CORNERS=[list $slow_corner max $fast_corner min] \
@@ -281,7 +284,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set violations [slew_violations]
   puts "Slew round $round: [dict size $violations] nets over the slew limit: $violations"
-  if {![dict size $violations] || $round == 2} {
+  if {![dict size $violations] || $round == 3} {
     break
   }
   set signatures_slew [net_signatures]
@@ -325,10 +328,12 @@ for {set round 0} {$round < 3} {incr round} {
         incr sum_y $y
       }
     }
+    lassign [$inst getLocation] driver_x driver_y
+    set buffer_x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+    set buffer_y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
     set buffer_name slew_buffer_${round}_[llength $slew_mends]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -load_pins $loads \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]] \
-      [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]] -buffer_name $buffer_name
+      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] -buffer_name $buffer_name
     # With one load pin the command takes no net and names the buffer itself
     # (RSZ-0069; run 047's second slew round stopped on findInst), so the
     # buffer is found as the first load's driver.

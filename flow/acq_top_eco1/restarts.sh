@@ -9,6 +9,7 @@ set -u
 step=$1
 access=$2
 rm -f "$access"
+export ACCESS_NETS_FILE="$access"
 run=1
 while :; do
   openroad -no_init -exit "$step"

@@ -15,7 +15,7 @@ source flow/grt_layers.tcl
 source flow/fill.tcl
 source flow/acq_top_eco1/eco_procs.tcl
 source flow/acq_top_eco1/recover.tcl
-set access_nets_file $build/objects/5_route_access_nets.txt
+set access_nets_file $::env(ACCESS_NETS_FILE)
 
 # 1.0's extracted parasitics, which every unchanged net keeps
 foreach scene $scenes {
