@@ -91,7 +91,7 @@ $(ECO1_BUILD)/4_place.odb: $(ECO1_BUILD)/hash/4_place
 
 # Area recovered, then the changed nets routed
 $(ECO1_BUILD)/hash/5_route: $(ECO1_BUILD)/4_place.odb build/acq_top/6_final.gds $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
-		flow/$(ECO1)/route.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/landings.py flow/$(ECO1)/eco_procs.tcl flow/$(ECO1)/restarts.sh flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl \
+		flow/$(ECO1)/route.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/diodes.tcl flow/$(ECO1)/landings.py flow/$(ECO1)/eco_procs.tcl flow/$(ECO1)/restarts.sh flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl \
 		flow/scenes.tcl flow/load.tcl FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/hash/5_route
@@ -100,7 +100,7 @@ $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/hash/5_route
 
 # Repair on the ECO's own extraction
 $(ECO1_BUILD)/hash/5_1_repair: $(ECO1_BUILD)/5_route.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
-		flow/$(ECO1)/repair.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/landings.py flow/$(ECO1)/eco_procs.tcl flow/$(ECO1)/restarts.sh flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl \
+		flow/$(ECO1)/repair.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/diodes.tcl flow/$(ECO1)/landings.py flow/$(ECO1)/eco_procs.tcl flow/$(ECO1)/restarts.sh flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl \
 		flow/grt_layers.tcl flow/scenes.tcl flow/load.tcl FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/5_1_repair.odb: $(ECO1_BUILD)/hash/5_1_repair

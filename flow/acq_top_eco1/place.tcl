@@ -611,6 +611,59 @@ if {$in_channels} {
   error "$in_channels new cells were legalized into the macros' channels"
 }
 
+# Clock leaves of their own for the new registers on 1.0's leaves
+# The patch hangs each new register on the leaf of its nearest ungated
+# register, and the grid then spreads them: in run 048 the 40 new arbiter
+# registers on three clkbuf_16 leaves lay up to 120 um from the leaf buffer,
+# whose loads then spanned up to 180 um, and the sign-off command read 201 ps
+# of clock slew at tt (limit 150) on 48 pins. The new sinks of each leaf are
+# grouped by leaf_square_um squares, and each group gets a clkbuf_8 at its
+# middle, driven from the leaf buffer's own input net, so that it stands
+# beside the leaf in the tree at about the leaf's latency.
+set leaf_square_um 60.0
+set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set square [expr {round($leaf_square_um * [$block getDbUnitsPerMicron])}]
+set leaf_groups {}
+foreach inst $new_cells {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend leaf_groups [list [$driver getInst] [expr {$x / $square}] [expr {$y / $square}]] $clock_pin
+}
+set leaf_buffers {}
+dict for {key pins} $leaf_groups {
+  set leaf [lindex $key 0]
+  set index [llength $leaf_buffers]
+  set buffer [odb::dbInst_create $block $leaf_master eco1_clock_leaf_$index]
+  set net [odb::dbNet_create $block eco1_clock_leaf_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  lappend leaf_buffers $buffer
+  puts "Clock leaf eco1_clock_leaf_$index beside [$leaf getName]: [llength $pins] new sinks"
+}
+global_connect
+if {[llength $leaf_buffers]} {
+  legalize_with_room $leaf_buffers $filled_channels
+}
+
 # Scan chains
 # Each new flop goes into the top chain of its nearest core-clock chain
 # member, right after it, so no chain changes clock and the lockup latch stays
@@ -768,6 +821,7 @@ puts $report "fill_reach_um $fill_reach_um"
 puts $report "new_cells_sized [dict size $sized]"
 puts $report "new_cells_over_placed_slew $still_over"
 puts $report "new_flops_stitched $stitched"
+puts $report "new_clock_leaves [llength $leaf_buffers]"
 dict for {chain order} [chain_members] {
   puts $report "chain_${chain}_length [llength $order]"
 }

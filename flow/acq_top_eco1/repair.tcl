@@ -8,6 +8,7 @@ source flow/grt_layers.tcl
 source flow/fill.tcl
 source flow/acq_top_eco1/eco_procs.tcl
 source flow/acq_top_eco1/recover.tcl
+source flow/acq_top_eco1/diodes.tcl
 set access_nets_file $::env(ACCESS_NETS_FILE)
 
 # Extraction in a session of its own, because it rewrites the wires it reads
@@ -29,6 +30,16 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_re
 set signatures_before [net_signatures]
 global_route
 global_route -start_incremental
+
+# Diodes that the routing step's wires do not need
+# Its antenna rounds put diodes on nets that the round's own routing then
+# rerouted: in run 048 they added 1,294 diodes on 314 nets, 11 on net7992
+# (u_bank0/scan_in[3]), whose routed wire passed with no diode at 5% of its
+# limit, and repair_antennas at a margin of 30 found no violation there
+# either. Each net whose wires pass at the rounds' margin without its diodes
+# loses them here, and is routed again with repair's changes below.
+lassign [remove_unneeded_diodes [net_signatures] 0.7] diodes_pruned diode_nets_pruned diodes_pruned_um2
+puts [format "ECO diodes: %d pruned from %d nets, %.1f um2" $diodes_pruned $diode_nets_pruned $diodes_pruned_um2]
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -162,7 +173,7 @@ if {[llength $changed_cells]} {
 # reserve of 1,200 (226 cells resized, mostly the carried gates for slew;
 # 68 cells of 1.0 sized up in place; 21 buffers; antenna diodes) and left
 # it at 45.0108%. More cells with slack to spare are taken down in place,
-# by the routing step's rules, until 300 um2 are left for the diodes of the
+# by the routing step's rules, until reserve_um2 is left for the diodes of the
 # antenna rounds and the slew mends below.
 set new_cells {}
 set channel [open $build/reports/3_patch_added.txt r]
@@ -186,11 +197,13 @@ foreach name [concat $kept_in_place $reverted] {
 # order of area saved per um of net, and with 1.5 ns of setup slack to spare
 # (release 1.0's worst setup slack is +1.072 ns, run 042). They gave
 # 1,686.6 um2 from 173 cells (runs 046 and 047). With 200 um2 left, run 047's
-# slew mends took the top to 45.0002%.
+# slew mends took the top to 45.0002%. The reserve also holds the diodes
+# that the antenna rounds put back on the nets pruned above: in run 048,
+# 747 of the 1,225 pruned (61%), which took the top to 45.0306%.
 set recover_setup_ns 1.5
 set recover_margin_um 25.0
 set recover_span_um 800.0
-set reserve_um2 300.0
+set reserve_um2 [expr {300.0 + 0.7 * $diodes_pruned_um2}]
 set over_um2 [expr {[used_area_um2] + $reserve_um2 - $utilization * [core_area_um2]}]
 set recovered_um2 0.0
 set recovered_cells {}
@@ -344,8 +357,12 @@ for {set round 0} {$round < 4} {incr round} {
     lappend moved $buffer
     lappend slew_mends [list $name [$original getName] sky130_fd_sc_hd__buf_4 buffered]
   }
+  # The fill that legalization gives way goes back before routing: in build
+  # 048a the sites that it freed round the last round's mends stayed empty,
+  # and the sign-off DRC found 24 nwell.2a gaps there.
   if {[llength $moved]} {
     legalize_with_room $moved
+    fill_free_sites
   }
   remove_changed_wires $signatures_slew
   global_route -end_incremental -congestion_report_file $build/reports/5_1_repair_slew_congestion.rpt
@@ -372,6 +389,9 @@ puts $report "slew_rounds $slew_rounds"
 puts $report "slew_mends $slew_mends"
 puts $report "slew_nets_left [dict size $violations]"
 puts $report "access_nets_rerouted $rerouted_access"
+puts $report "diodes_pruned $diodes_pruned"
+puts $report "diode_nets_pruned $diode_nets_pruned"
+puts $report [format "diodes_pruned_um2 %.1f" $diodes_pruned_um2]
 puts $report "antenna_rounds $antenna_rounds"
 puts $report "route_violations $route_violations"
 puts $report "antenna_violations $antenna_violations"

@@ -1,11 +1,12 @@
 # ECO step 5: area recovered by downsizing cells with slack to spare, then only the changed nets routed
 #
 # The outline is frozen at 45% and the released top stands at 44.996%, so the
-# patch and the spares must be paid for. Cells that were sized up by repair
-# and now have setup slack well above the top's worst are taken down to
-# smaller drives of the same function, in place. Then every net whose pins
-# changed, moved or resized since the released database loses its wire and
-# is routed again.
+# patch and the spares must be paid for. 1.0's antenna diodes that the rule
+# does not need go first (flow/acq_top_eco1/diodes.tcl). Then cells that were
+# sized up by repair and now have setup slack well above the top's worst are
+# taken down to smaller drives of the same function, in place. Then every
+# net whose pins changed, moved or resized since the released database loses
+# its wire and is routed again.
 
 source flow/load.tcl
 source flow/scenes.tcl
@@ -15,6 +16,7 @@ source flow/grt_layers.tcl
 source flow/fill.tcl
 source flow/acq_top_eco1/eco_procs.tcl
 source flow/acq_top_eco1/recover.tcl
+source flow/acq_top_eco1/diodes.tcl
 set access_nets_file $::env(ACCESS_NETS_FILE)
 
 # 1.0's extracted parasitics, which every unchanged net keeps
@@ -23,8 +25,13 @@ foreach scene $scenes {
 }
 set before [eco_figures]
 
-# Wires of the nets that the patch and placement steps changed
-set rerouted_patch [remove_changed_wires [read_signatures $build/objects/3_patch_start_signatures.txt]]
+# 1.0's diodes that the antenna rule does not need at the repair's margin
+set start_signatures [read_signatures $build/objects/3_patch_start_signatures.txt]
+lassign [remove_unneeded_diodes $start_signatures 0.7] diodes_removed diode_nets diodes_removed_um2
+puts [format "ECO diodes: %d removed from %d nets, %.1f um2" $diodes_removed $diode_nets $diodes_removed_um2]
+
+# Wires of the nets that the patch, placement and diode removal changed
+set rerouted_patch [remove_changed_wires $start_signatures]
 
 # Global routes of the nets without wires, so that the router follows each resize
 # Routed wires use up the tracks round the new cells, so some gcells there
@@ -100,6 +107,9 @@ dict for {name value} $before {
 dict for {name value} $after_recovery {
   puts $report "recovered_$name $value"
 }
+puts $report "diodes_removed $diodes_removed"
+puts $report "diode_nets $diode_nets"
+puts $report [format "diodes_removed_um2 %.1f" $diodes_removed_um2]
 puts $report [format "budget_um2 %.1f" $budget_um2]
 puts $report [format "recovered_um2 %.1f" $recovered]
 puts $report "cells_resized [llength $resized]"
