@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.tcl from the final database of acq_top (6_final.odb, sha256 a9a26d225dd98238d65878c46493e65b36d170125489ddcecb6d773984f8ed83). Do not edit.
+.. Written by scripts/pin_table.tcl from the final database of acq_top (6_final.odb, sha256 d0ed21ec2311ddcb46d891768bc1a588024d599102cf2dd2638e5351da1c1f9d). Do not edit.
 
 Die outline of ``acq_top``, 3181.36 x 2393.60 um over its bounding box, with its vertices in order (um):
 

@@ -45,3 +45,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 045-eco1-loss-check,2026-12-25,07a8958,acq_top_eco1,route,,,,,326,,,patch with the loss watch repair (628 cells added 223 swept); build v recovery 5546.6 of 6404.1 um2 (stopped); build w recovery 939 cells 6408.6 um2 then detailed routing stalled at 326 violations by bank 3; held-wire routing trial on the bank not adopted (51 vs 46 neighbour nets moved); CI 1 h 14 min with coverage and ECO mutants
 046-eco1-layout,2026-12-25,8d39b0e,acq_top_eco1,repair,,,,3,4140,,,patch spread at a twentieth: global route 3 overflow (934 at a tenth); routing step 7081.8 um2 recovered by 1046 cells 3112 nets rerouted 0 violations 0 antennas after 3 rounds (241 diodes); repair_antennas crash on swept diode names mended; repair step recovery 1686.6 um2 by 173 cells then detailed routing stalled at 4140 violations round the patch (stopped); CI 1 h 49 min at JOBS=4
 047-eco1-repair-stall,2026-12-25,abdaf65,acq_top_eco1,final,1.057,0.000,0.043,,0,231724.7,22013,release 1.0 rebuilt on a new machine (netlists equal checksums; bank SIGNOFF PASS); placement by bins tried and not adopted (522 GR overflow at 30% of free sites; 181k um half perimeter at 10%); repair-step stall traced to a DRT-1231 stop on u_mbist.wait_count_q[0]_reg/RESET_B before a second detailed_route in the same session; marker-net rerouting (2399 nets) came back to 4140 twice; restarting the step mends it (0 violations after one restart); first slew round stopped on a patched cell at its largest drive (5.93 ns) and mended in bf77015; its one-load buffer lookup mended in abdaf65; the patch then reached GDS (repair 0 violations after one restart; 1 slew net left; 45.0002% by the ECO count); sign-off on 7 checks: placement routing antenna slack pass; clocks 338 ps tt; electrical 2 pins 1.293 ns; goals open; CI 1 h 2 min at JOBS=4
+048a-eco1-diodes-clock-leaves,2026-12-26,b863345+,acq_top_eco1,final,1.052,0.000,0.044,,24,233589.0,20714,record 048-eco1-diodes-clock-leaves; build 048a on b863345 with the diode removal and repair-start pruning not yet committed: clock leaf never behind a clock_delay cell; slew buffer halfway; 1828 1.0 diodes removed (4574.4 um2) and 1225 pruned in repair; routing 432 downsizes 1538 nets; repair two DRT-1231 restarts 83 downsizes; 45.0306% (747 diodes put back); whole sign-off on a copy: 27 pass; drc 24 nwell.2a and lvs VDD open from empty sites after the last slew round; clocks 201 ps tt; goals cells_added 912 nets_rerouted 4172
+048b-eco1-diodes-clock-leaves,2026-12-26,63000d9,acq_top_eco1,final,1.084,0.000,0.018,,0,231580.9,20793,record 048-eco1-diodes-clock-leaves; build 048b: 16 clock leaves for the new registers; repair reserve holds 70% of pruned diodes; fill after each slew round; routing 457 downsizes 1572 nets; repair two DRT-1231 restarts 386 downsizes 2031 nets; 44.998%; whole sign-off SIGNOFF OPEN with 31 checks passing; clock slew passes; port skew 0.515 ns at ss and flat bank-boundary skew up to 735.5 ps at ss from a slew buffer put on clknet_4_11_0; goals cells_added 952 nets_rerouted 5347; scan shift four-state floorplan and saturation checks pass

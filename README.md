@@ -27,23 +27,13 @@ PASS, 30 checks; the top's sign-off command was not run).
 **Release 1.1 is not signed off.** It adds the lock-loss counts `LOSS_COUNT<c>` (doc/interface.rst,
 Lock-loss counts) and repairs the loss check's choice of windows (doc/spec.rst, Scoring and lock) as
 one functional ECO on 1.0's routed top, with spare cells in each logic region
-([runs/044-eco1-loss-count.rst](runs/044-eco1-loss-count.rst),
-[runs/045-eco1-loss-check.rst](runs/045-eco1-loss-check.rst),
-[runs/046-eco1-layout.rst](runs/046-eco1-layout.rst),
-[runs/047-eco1-repair-stall.rst](runs/047-eco1-repair-stall.rst)). Both changes are in the patches
-under `eco/acq_top_eco1/`, and their bench tests pass on the patched RTL. The committed layout figures
-and views of 1.1 are still run 044's build q, which has the loss counts alone. The patch with both
-changes routes cleanly in the ECO's routing step (run 046). Its repair step stalled in detailed
-routing at 4,140 violations (run 046) because its first detailed route stopped on a pin without
-access point (`DRT-1231`) and a second route in the same session never recovers (run 047); since
-3c4e4eb such a stop ends the step, and `flow/acq_top_eco1/restarts.sh` runs it again with that
-pin's net routed anew. Run 047's build on abdaf65 took the patch to GDS for the first time: the
-repair step routed to 0 violations after one restart, and the final stage gives setup +1.057 ns
-(func, ss) and hold +0.043 ns (ff). The sign-off command on part of its checks passed `placement`,
-`routing`, `antenna` and `slack` on it and left `clocks` (338 ps at tt on the arbiter's new
-registers), `electrical` (2 pins at 1.293 ns) and `goals` open; the ECO's own count puts it at
-45.0002% of the core, 0.0002 points over its target. Sign-off's `rebuilt` will not match the
-committed views until they are written again. Release 1.0 remains the
+([runs/044-eco1-loss-count.rst](runs/044-eco1-loss-count.rst) to
+[runs/048-eco1-diodes-clock-leaves.rst](runs/048-eco1-diodes-clock-leaves.rst)). Both changes are in
+the patches under `eco/acq_top_eco1/`, and their bench tests pass on the patched RTL. The committed
+figures and views of 1.1 are run 048's build 048b, from the flow of 63000d9 (`make
+final-acq_top_eco1`): the ECO removes 1.0's antenna diodes that the rule does not need to pay for its
+area, gives the new registers clock leaves of their own, and ends at 44.998% of the core, with setup
++1.084 ns (func, ss) and hold +0.018 ns (ff) in the final stage. The whole sign-off command on that build gives SIGNOFF OPEN: 31 checks pass, DRC, LVS, equivalence with the patched RTL, the frozen start and the rebuilt views among them, with setup +1.073 ns and hold +0.017 ns (sign-off, extracted). `clocks` (port-register skew at ss, 0.515 ns against 0.5) and `goals` (cells added, nets routed again) stay open. Release 1.0 remains the
 one to integrate.
 
 What is closed:
@@ -56,25 +46,25 @@ What is closed:
   alone, one a mode and corner with every budget resolved, each checked in OpenSTA against the
   original constraints (E1, on 1.1's top too); releases are named by commit (E2); the ECO pays for
   its logic and a spare set in each of the top's eight logic regions inside the frozen outline, and
-  doc/handoff.rst lists the spares and the 142 um2 left (E3).
-- The ECO's function and layout with the loss counts alone (run 044, build q): the carried logic is proved equal to the patched
-  RTL and to its synthesis (`equiv`, `rtl`), and the gate-level runs, bench, coverage, mutants,
-  faults, frozen start (only the 151 swept gates removed, no cell moved), DRC, LVS, antenna, routing,
-  slack in every mode and corner, power and IR pass on the sign-off command; the final stage gives
-  setup +1.039 ns (func, ss) and hold +0.045 ns (ff). The project's own checks on the ECO's top pass:
-  scan shift through all 20 chains, four-state reset, floorplan (44.998% of 45%), the saturation
-  run, and flat timing with the 1.0 banks (bank-boundary skew at most 162.5 ps against 250). Release 1.1's views are in `views/acq_top_eco1/` and `views/release-1.1.sha256`, and the
-  sign-off's `rebuilt` check found them equal to build q's.
+  doc/handoff.rst lists the spares and the 130 um2 left (E3).
+- The ECO's function and layout with both changes (run 048, build 048b): the whole sign-off command passes 31 checks on it: bench, coverage, mutants, gate-level runs, equivalence with the patched RTL and its synthesis (`equiv`, `rtl`), the frozen start (only the 221 swept gates removed, no cell moved), placement, routing, antenna, DRC, LVS, power, IR drop, slack in every mode and corner, electrical, crossings, faults and the rebuilt views. The project's own
+  checks on the ECO's top pass: scan shift through all 20 chains, four-state reset, floorplan and
+  scan check (44.998% of 45%) and the saturation run. Flat timing with the 1.0 banks meets setup
+  (+0.451 ns) and hold (+0.017 ns) but not the bank-boundary skew (below).
+  Release 1.1's views are in `views/acq_top_eco1/` and `views/release-1.1.sha256`, written from
+  build 048b.
 
 What is open:
 
-- Release 1.1 is not signed off (`signoff/pending`, run 047's figures): clock slew at tt on the
-  arbiter's new registers (`clocks`), two pins 0.29 ns over the slew limit (`electrical`), and the
-  ECO's goals on nets routed again and cells added (`goals`); utilization 45.0002% by the ECO's own
-  count. The patch with both changes adds 628 cells and sweeps 223 (386 and 151 in build q). Its routing step alone routes 3,112 nets again, and its antenna rounds add
-  241 diodes, so the goals on rerouted nets (3,000) and added cells (802) would fail as the flow
-  stands. Why the repair step's first detailed route finds no access point on
-  `u_mbist.wait_count_q[0]_reg/RESET_B` is not known.
+- Release 1.1 is not signed off (`signoff/pending`, run 048's figures). The sign-off command leaves `clocks` open: the port registers' clock skew at ss is 0.515 ns against 0.5 (6 of 123, `lock1_locked_reg` the latest), because the repair step's first slew round put a buffer on the clock net `clknet_4_11_0_clk_core_regs`, which the 16 new clock leaves had loaded, and every leaf below it runs a stage later. For the same
+  reason flat timing (`scripts/flat_timing.tcl`) reads a bank-boundary skew of up to 735.5 ps at ss
+  against 250, the top's registers late. The ECO's goals on
+  cells added (952 against 802) and nets routed again (5,347 against 3,000) are missed: the repair
+  after routing adds about 150 long-wire, hold and slew buffers on the patch's spread nets, and the
+  nets of the downsized cells, of the removed diodes and of the repair's changes are routed again.
+  The repair step's first detailed routes stop twice on reset pins without access point
+  (`DRT-1231`) and are run again by `flow/acq_top_eco1/restarts.sh`; why those pins lose their
+  access points is not known.
 - The review's C4 is done only in part: the tree is still balanced at the clock stage, on global routes
   and in the ECO, and the 1.0 ECO still splits wide clock nets, re-hangs long feeds, repeats the SRAM
   clock pins' wires and trims the registers that face the banks (run 042).
@@ -128,7 +118,7 @@ the top is run 042's, built from the flow of 7cc18d4 and rebuilt identically in 
 | static IR drop | 2% top, 1% bank | bank 0.0086%, top 0.568% | 041 bank, 042 top |
 | power at tt | | bank 12.29 mW; top 161.04 mW with each SRAM at its 10 mW estimate | 041 bank, 042 top |
 | scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` from 042 |
-| release 1.1 top (ECO) sign-off | SIGNOFF PASS | not yet. Run 047's build of the patch with both changes (flow of abdaf65), sign-off on part of its checks: `placement`, `routing`, `antenna` and `slack` pass; `clocks` (338 ps at tt on the arbiter's new registers), `electrical` (2 pins at 1.293 ns) and `goals` open; setup +1.057 ns at ss, hold +0.043 ns at ff (final stage); utilization 45.0002% by the ECO's own count. The committed 1.1 views are still build q's (run 044, loss counts alone) | 047, flow of abdaf65 |
+| release 1.1 top (ECO) sign-off | SIGNOFF PASS | SIGNOFF OPEN, 31 checks pass (DRC, LVS, equiv, frozen, rebuilt among them); `clocks` open on port-register skew (0.515 ns at ss against 0.5) and `goals` on cells added (952 against 802) and nets routed again (5,347 against 3,000); setup +1.073 ns at ss, hold +0.017 ns at ff (sign-off, extracted); utilization 44.998%; flat timing misses the bank-boundary skew at ss (up to 735.5 ps against 250) | 048 (build 048b, flow of 63000d9) |
 | scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels: 20 chains in 2,294 shift cycles, the bank alone in 1,560; four-state pass | 042 |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, bank 29/30 and 16/20 | 042 top, 041 bank (doc/mutants.rst) |
 | coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | 042 top, 041 bank |
@@ -160,8 +150,8 @@ synthesized top (its placement is an ECO step on the routed 1.0 top), and holds 
 levels to the floorplan and scan targets with `scripts/check_floorplan.tcl` (and shows that check
 failing on each bad input).
 
-CI takes about 75 minutes (a clean clone of d01196d, run 045), far over the 20 it aims
-at. Most of it is the sign-off runs with mutants and coverage, the ECO's top longest because its
+CI takes about 50 minutes (a clean clone of b863345 with `JOBS=4`, run 048), far over the 20 it
+aims at. Most of it is the sign-off runs with mutants and coverage, the ECO's top longest because its
 600,000-cycle saturation test also runs under both, and the bank's flow to its views.
 
 The top's final stage reads a post-route ECO (`flow/eco.tcl`, database `build/acq_top/5_1_eco.odb`)
