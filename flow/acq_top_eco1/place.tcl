@@ -611,57 +611,61 @@ if {$in_channels} {
   error "$in_channels new cells were legalized into the macros' channels"
 }
 
-# Clock leaves of their own for the new registers on 1.0's leaves
+# New clock sinks on the nearest leaves of their tree
 # The patch hangs each new register on the leaf of its nearest ungated
-# register, and the grid then spreads them: in run 048 the 40 new arbiter
-# registers on three clkbuf_16 leaves lay up to 120 um from the leaf buffer,
-# whose loads then spanned up to 180 um, and the sign-off command read 201 ps
-# of clock slew at tt (limit 150) on 48 pins. The new sinks of each leaf are
-# grouped by leaf_square_um squares, and each group gets a clkbuf_8 at its
-# middle, driven from the leaf buffer's own input net, so that it stands
-# beside the leaf in the tree at about the leaf's latency.
-set leaf_square_um 60.0
-set leaf_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-set square [expr {round($leaf_square_um * [$block getDbUnitsPerMicron])}]
-set leaf_groups {}
+# register, and the grid then spreads them. On three clkbuf_16 leaves (build
+# 048a) the loads spanned up to 180 um and the sign-off command read 201 ps of
+# clock slew at tt (limit 150). Sixteen clkbuf_8 leaves of their own (build
+# 048b) loaded the net above them to 1.02 ns of slew, and the port registers
+# under it came 0.515 ns late (limit 0.5). Each new sink is now moved to the
+# nearest leaf buffer of the same tree, nearest pairs first, at most
+# leaf_new_sinks to a leaf. 1.0's leaves near the patch drive 6 to 13 sinks.
+set leaf_new_sinks 8
+set tree_leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+    dict lappend tree_leaves $tree $inst
+  }
+}
+set leaf_pairs {}
+set new_sinks {}
 foreach inst $new_cells {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
   set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [[$driver getInst] getName] -> tree]} {
     continue
   }
-  lassign [$inst getLocation] x y
-  dict lappend leaf_groups [list [$driver getInst] [expr {$x / $square}] [expr {$y / $square}]] $clock_pin
-}
-set leaf_buffers {}
-dict for {key pins} $leaf_groups {
-  set leaf [lindex $key 0]
-  set index [llength $leaf_buffers]
-  set buffer [odb::dbInst_create $block $leaf_master eco1_clock_leaf_$index]
-  set net [odb::dbNet_create $block eco1_clock_leaf_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm X] connect $net
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [[$pin getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    $pin disconnect
-    $pin connect $net
+  lappend new_sinks $clock_pin
+  lassign [location $inst] x y
+  foreach leaf [dict get $tree_leaves $tree] {
+    lassign [location $leaf] leaf_x leaf_y
+    lappend leaf_pairs [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $clock_pin $leaf]
   }
-  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-  lappend leaf_buffers $buffer
-  puts "Clock leaf eco1_clock_leaf_$index beside [$leaf getName]: [llength $pins] new sinks"
 }
-global_connect
-if {[llength $leaf_buffers]} {
-  legalize_with_room $leaf_buffers $filled_channels
+set leaf_joins {}
+set sink_leaf {}
+foreach pair [lsort -integer -index 0 $leaf_pairs] {
+  lassign $pair distance clock_pin leaf
+  if {[dict exists $sink_leaf $clock_pin]
+      || ([dict exists $leaf_joins $leaf] && [llength [dict get $leaf_joins $leaf]] >= $leaf_new_sinks)} {
+    continue
+  }
+  dict set sink_leaf $clock_pin $leaf
+  dict lappend leaf_joins $leaf [ord::dbu_to_microns $distance]
+  $clock_pin disconnect
+  $clock_pin connect [[$leaf findITerm X] getNet]
+}
+if {[dict size $sink_leaf] != [llength $new_sinks]} {
+  error "[expr {[llength $new_sinks] - [dict size $sink_leaf]}] new clock sinks found no leaf"
+}
+set leaf_farthest_um 0.0
+dict for {leaf distances} $leaf_joins {
+  set farthest [tcl::mathfunc::max {*}$distances]
+  set leaf_farthest_um [expr {max($leaf_farthest_um, $farthest)}]
+  puts [format "Leaf %s: %d new sinks, the farthest %.1f um from it" [$leaf getName] [llength $distances] $farthest]
 }
 
 # Scan chains
@@ -821,7 +825,9 @@ puts $report "fill_reach_um $fill_reach_um"
 puts $report "new_cells_sized [dict size $sized]"
 puts $report "new_cells_over_placed_slew $still_over"
 puts $report "new_flops_stitched $stitched"
-puts $report "new_clock_leaves [llength $leaf_buffers]"
+puts $report "clock_leaves_joined [dict size $leaf_joins]"
+puts $report "clock_sinks_moved [llength $new_sinks]"
+puts $report [format "clock_sink_farthest_um %.1f" $leaf_farthest_um]
 dict for {chain order} [chain_members] {
   puts $report "chain_${chain}_length [llength $order]"
 }

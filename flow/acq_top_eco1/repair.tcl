@@ -38,7 +38,7 @@ global_route -start_incremental
 # limit, and repair_antennas at a margin of 30 found no violation there
 # either. Each net whose wires pass at the rounds' margin without its diodes
 # loses them here, and is routed again with repair's changes below.
-lassign [remove_unneeded_diodes [net_signatures] 0.7] diodes_pruned diode_nets_pruned diodes_pruned_um2
+lassign [remove_unneeded_diodes $signatures_before 0.7] diodes_pruned diode_nets_pruned diodes_pruned_um2
 puts [format "ECO diodes: %d pruned from %d nets, %.1f um2" $diodes_pruned $diode_nets_pruned $diodes_pruned_um2]
 set masters_before {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -251,6 +251,10 @@ set antenna_rounds [antenna_rounds route_eco]
 # between the driver and the middle of the net's loads drives them. (At the
 # loads' middle, in run 047, eco1_20353_ still drove 220 um of wire to its
 # buffer, and a second buffer went beside the first: 1.293 ns.)
+# Clock nets are left to the clock tree and only listed: in build 048b a slew
+# buffer on clknet_4_11_0_clk_core_regs put every leaf below it a stage late,
+# and the port registers there missed their skew limit.
+set slew_clock_nets {}
 proc slew_violations {} {
   set worst {}
   utl::teeStringBegin
@@ -262,6 +266,10 @@ proc slew_violations {} {
       set driver [[$pin getNet] getFirstOutput]
       if {$driver eq "NULL"} {
         error "no driver for the net of $pin_name, over the slew limit"
+      }
+      if {[[$pin getNet] getSigType] eq "CLOCK"} {
+        dict set ::slew_clock_nets [[$pin getNet] getName] $slew
+        continue
       }
       set name [[$driver getInst] getName]
       if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
@@ -388,6 +396,7 @@ puts $report "nets_rerouted $rerouted"
 puts $report "slew_rounds $slew_rounds"
 puts $report "slew_mends $slew_mends"
 puts $report "slew_nets_left [dict size $violations]"
+puts $report "slew_clock_nets $slew_clock_nets"
 puts $report "access_nets_rerouted $rerouted_access"
 puts $report "diodes_pruned $diodes_pruned"
 puts $report "diode_nets_pruned $diode_nets_pruned"

@@ -25,7 +25,7 @@ foreach scene $scenes {
 }
 set before [eco_figures]
 
-# 1.0's diodes that the antenna rule does not need at the repair's margin
+# 1.0's diodes that the antenna rule does not need at the antenna rounds' margin
 set start_signatures [read_signatures $build/objects/3_patch_start_signatures.txt]
 lassign [remove_unneeded_diodes $start_signatures 0.7] diodes_removed diode_nets diodes_removed_um2
 puts [format "ECO diodes: %d removed from %d nets, %.1f um2" $diodes_removed $diode_nets $diodes_removed_um2]
