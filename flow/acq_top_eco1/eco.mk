@@ -107,14 +107,21 @@ $(ECO1_BUILD)/5_1_repair.odb: $(ECO1_BUILD)/hash/5_1_repair
 	$(call run_stage,$(ECO1),repair,$(ECO1_BUILD)/reports/5_1_repair.log,BLOCK=$(ECO1) sh flow/$(ECO1)/restarts.sh flow/$(ECO1)/repair.tcl $(ECO1_BUILD)/objects/5_1_repair_access_nets.txt)
 	@cat $(ECO1_BUILD)/reports/5_1_repair.rpt
 
+# Fill in the sites that the repair step left empty
+$(ECO1_BUILD)/hash/5_2_fill: $(ECO1_BUILD)/5_1_repair.odb $(ECO1_SETUP) flow/$(ECO1)/fill_holes.tcl flow/load.tcl FORCE
+	$(hash_inputs)
+$(ECO1_BUILD)/5_2_fill.odb: $(ECO1_BUILD)/hash/5_2_fill
+	$(call run_stage,$(ECO1),fill,$(ECO1_BUILD)/reports/5_2_fill.log,BLOCK=$(ECO1) openroad -no_init -exit flow/$(ECO1)/fill_holes.tcl)
+	@cat $(ECO1_BUILD)/reports/5_2_fill.rpt
+
 # Final database, netlist, parasitics and GDS, by the top's own final stage
 .PHONY: final-$(ECO1)
 final-$(ECO1): $(ECO1_BUILD)/6_final.gds
-$(ECO1_BUILD)/hash/6_final: $(ECO1_BUILD)/5_1_repair.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
+$(ECO1_BUILD)/hash/6_final: $(ECO1_BUILD)/5_2_fill.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
 		flow/finish.tcl flow/extract.tcl flow/scenes.tcl flow/load.tcl FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/hash/6_final
-	$(call run_stage,$(ECO1),final stage,$(ECO1_BUILD)/reports/6_final.log,BLOCK=$(ECO1) ROUTED_DB=$(ECO1_BUILD)/5_1_repair.odb openroad -no_init -exit flow/finish.tcl)
+	$(call run_stage,$(ECO1),final stage,$(ECO1_BUILD)/reports/6_final.log,BLOCK=$(ECO1) ROUTED_DB=$(ECO1_BUILD)/5_2_fill.odb openroad -no_init -exit flow/finish.tcl)
 	@cat $(ECO1_BUILD)/reports/6_final.rpt
 
 # Hand-off views of the ECO's top, by the top's own view script, named after its module
