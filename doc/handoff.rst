@@ -72,9 +72,10 @@ Release 1.1
 Release 1.1 is the first functional ECO of this top: ``LOSS_COUNT<c>`` (doc/interface.rst), the loss
 check's repair (doc/spec.rst, Scoring and lock) and a set of spare cells in each logic region, paid
 for by removing unneeded antenna diodes and downsizing cells with setup slack to spare, inside the
-frozen outline (records ``runs/044-eco1-loss-count.rst`` to ``runs/048-eco1-diodes-clock-leaves.rst``).
-The new registers of the arbiter hang on 16 clock leaves of their own (``eco1_clock_leaf_*``,
-``clkbuf_8``) beside 1.0's leaves ``clkbuf_leaf_127`` to ``_129``. Its views are under
+frozen outline (records ``runs/044-eco1-loss-count.rst`` to ``runs/049-eco1-clock-sinks-on-leaves.rst``).
+The new registers and the four loss-count clock gates hang on nine of 1.0's clock leaves
+(``clkbuf_leaf_96`` to ``_129`` of ``clk_core_regs``, at most 8 new sinks each), and the ECO adds
+no clock buffer. Its views are under
 ``views/acq_top_eco1/`` (the module is still ``acq_top``); the bank's are 1.0's. The spares are
 named ``spare_<region>_<family>_<n>`` with a tie cell ``spare_<region>_tie`` whose low output holds
 their inputs, are marked do-not-touch, and can be found with ``get_cells spare_*``. There are 15 a
@@ -102,12 +103,12 @@ first.
      - the same set each
 
 Area left after 1.1 (review finding E3): release 1.0 stood at 44.996% of its 45% and had no spare
-cell. Build 048b's final layout stands at 44.998% (the floorplan check on
-``build/acq_top_eco1/6_final.odb``), 130 um2 under the 45% by the ECO's own count of cells, diodes,
+cell. Build 049's final layout stands at 44.995% (the floorplan check on
+``build/acq_top_eco1/6_final.odb``), 298 um2 under the 45% by the ECO's own count of cells, diodes,
 taps and macros. The ECO paid for its 628 carried cells, its 128 spares and ties and the repair
 after routing by removing 1.0's antenna diodes that the rule does not need at the flow's margin
-(1,828 in the routing step and 1,145 more in the repair step, some of which the repair's antenna
-rounds put back), and by downsizing 843 cells with setup slack to spare. A later change has that
+(1,828 in the routing step and 1,212 more in the repair step, some of which the repair's antenna
+rounds put back), and by downsizing 804 cells with setup slack to spare. A later change has that
 little area and the spares; more room would come from the same two kinds of recovery, or from a
 larger outline.
 

@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.tcl from the final database of acq_top (6_final.odb, sha256 d0ed21ec2311ddcb46d891768bc1a588024d599102cf2dd2638e5351da1c1f9d). Do not edit.
+.. Written by scripts/pin_table.tcl from the final database of acq_top (6_final.odb, sha256 7ffb847ff64ea7757ec8a68e99fd2798350f5a765d8855462e2e0f1ca5d29eef). Do not edit.
 
 Die outline of ``acq_top``, 3181.36 x 2393.60 um over its bounding box, with its vertices in order (um):
 

@@ -16,18 +16,21 @@ window late. Built with ``HYP_SLOTS`` below 92, release 1.0's loss check would n
 falls between the bad ones. It is a functional ECO on release
 1.0's routed top, with a spare set in each of the top's eight logic regions (15 spares and a
 tie cell each), and the banks keep their 1.0 databases and views. Its records are
-``runs/044-eco1-loss-count.rst`` to ``runs/048-eco1-diodes-clock-leaves.rst``. The figures here are
-run 048's build 048b, from the flow of commit 63000d9.
+``runs/044-eco1-loss-count.rst`` to ``runs/049-eco1-clock-sinks-on-leaves.rst``. The figures here
+are run 049's build, from the flow of commit fb2745e.
 
-``make final-acq_top_eco1`` builds it from 1.0's final top in six scripted steps (synthesis of the
-patched copy, register comparison and cones, patch, placement, routing, repair) and the top's own
-final stage; ``make release-1.1`` and ``make handoff-views`` write its views, which are committed in
-``views/acq_top_eco1/`` with checksums in ``views/release-1.1.sha256``. The ECO pays for its area
+``make final-acq_top_eco1`` builds it from 1.0's final top in seven scripted steps (synthesis of the
+patched copy, register comparison and cones, patch, placement, routing, repair, fill) and the top's
+own final stage; ``make release-1.1`` and ``make handoff-views`` write its views, which are committed
+in ``views/acq_top_eco1/`` with checksums in ``views/release-1.1.sha256``. The ECO pays for its area
 with 1.0's antenna diodes that the rule does not need, and with downsized cells that have setup
-slack to spare. The final stage gives setup +1.084 ns (func, ss) and hold +0.018 ns (ff); the
-floorplan check gives 44.998% of the 45%.
+slack to spare. Its new registers hang on 1.0's nearest clock leaves. The final stage gives setup
++1.072 ns (func, ss) and hold +0.051 ns (ff); the floorplan check gives 44.995% of the 45%.
 
-It is not released: the sign-off command gives SIGNOFF OPEN on build 048b, with two items listed in ``signoff/pending``: the port registers' clock skew at ss (0.515 ns against 0.5) and the ECO's goals on cells added and nets routed again. Flat timing with the 1.0 banks meets setup and hold but reads a bank-boundary clock skew of up to 735.5 ps at ss against 250. Until they close, release 1.0 is the one to integrate.
+It is not released: the sign-off command gives SIGNOFF OPEN on run 049's build, with 32 checks
+passing and one item listed in ``signoff/pending``, the ECO's own goals on cells added (909 against
+802) and nets routed again (5,201 against 3,000). Flat timing with the 1.0 banks passes. Until 1.1 is
+released, release 1.0 is the one to integrate.
 
 Release 1.0
 -----------

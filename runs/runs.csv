@@ -47,3 +47,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 047-eco1-repair-stall,2026-12-25,abdaf65,acq_top_eco1,final,1.057,0.000,0.043,,0,231724.7,22013,release 1.0 rebuilt on a new machine (netlists equal checksums; bank SIGNOFF PASS); placement by bins tried and not adopted (522 GR overflow at 30% of free sites; 181k um half perimeter at 10%); repair-step stall traced to a DRT-1231 stop on u_mbist.wait_count_q[0]_reg/RESET_B before a second detailed_route in the same session; marker-net rerouting (2399 nets) came back to 4140 twice; restarting the step mends it (0 violations after one restart); first slew round stopped on a patched cell at its largest drive (5.93 ns) and mended in bf77015; its one-load buffer lookup mended in abdaf65; the patch then reached GDS (repair 0 violations after one restart; 1 slew net left; 45.0002% by the ECO count); sign-off on 7 checks: placement routing antenna slack pass; clocks 338 ps tt; electrical 2 pins 1.293 ns; goals open; CI 1 h 2 min at JOBS=4
 048a-eco1-diodes-clock-leaves,2026-12-26,b863345+,acq_top_eco1,final,1.052,0.000,0.044,,24,233589.0,20714,record 048-eco1-diodes-clock-leaves; build 048a on b863345 with the diode removal and repair-start pruning not yet committed: clock leaf never behind a clock_delay cell; slew buffer halfway; 1828 1.0 diodes removed (4574.4 um2) and 1225 pruned in repair; routing 432 downsizes 1538 nets; repair two DRT-1231 restarts 83 downsizes; 45.0306% (747 diodes put back); whole sign-off on a copy: 27 pass; drc 24 nwell.2a and lvs VDD open from empty sites after the last slew round; clocks 201 ps tt; goals cells_added 912 nets_rerouted 4172
 048b-eco1-diodes-clock-leaves,2026-12-26,63000d9,acq_top_eco1,final,1.084,0.000,0.018,,0,231580.9,20793,record 048-eco1-diodes-clock-leaves; build 048b: 16 clock leaves for the new registers; repair reserve holds 70% of pruned diodes; fill after each slew round; routing 457 downsizes 1572 nets; repair two DRT-1231 restarts 386 downsizes 2031 nets; 44.998%; whole sign-off SIGNOFF OPEN with 31 checks passing; clock slew passes; port skew 0.515 ns at ss and flat bank-boundary skew up to 735.5 ps at ss from a slew buffer put on clknet_4_11_0; goals cells_added 952 nets_rerouted 5347; scan shift four-state floorplan and saturation checks pass
+049-eco1-clock-sinks-on-leaves,2026-12-26,fb2745e,acq_top_eco1,final,1.072,0.000,0.051,,0,231413.2,20747,record 049-eco1-clock-sinks-on-leaves; 40 new clock pins on 9 of 1.0 leaves (at most 8 each; farthest 69.5 um) and no clock buffer added; slew rounds skip clock nets; routing 443 downsizes 1510 nets; repair one DRT-1231 restart 361 downsizes 1902 nets; 44.995%; first sign-off LVS open from an unfilled channel between bank 0 and bank 1 mended by fill step 5_2 (3027 fill cells); whole sign-off SIGNOFF OPEN with 32 checks passing (clocks drc lvs among them); goals cells_added 909 nets_rerouted 5201; flat timing passes (bank skew -242.4 ps at ss); scan shift four-state floorplan and saturation checks pass

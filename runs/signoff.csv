@@ -33,16 +33,16 @@ acq_top,wire_length_um,1.55131e+06
 acq_top_eco1,bench_lock_latency_cycles,213
 acq_top_eco1,bench_mbist_cycles,10297
 acq_top_eco1,bench_pairs_per_kcycle,1000
-acq_top_eco1,cell_area_um2,231581
+acq_top_eco1,cell_area_um2,231413
 acq_top_eco1,core_area_um2,7.49767e+06
 acq_top_eco1,die_area_um2,7.6149e+06
 acq_top_eco1,excepted_endpoints,3724
 acq_top_eco1,exceptions,22
-acq_top_eco1,hold_slack_ns,0.017298
+acq_top_eco1,hold_slack_ns,0.04888
 acq_top_eco1,max_delays_ns,12.5
 acq_top_eco1,period_ns,12.5
-acq_top_eco1,power_mw,161.24
-acq_top_eco1,setup_slack_ns,1.07282
+acq_top_eco1,power_mw,161.081
+acq_top_eco1,setup_slack_ns,1.0573
 acq_top_eco1,synth_cells,15761
 acq_top_eco1,timed_endpoints,28117
-acq_top_eco1,wire_length_um,1.69996e+06
+acq_top_eco1,wire_length_um,1.69559e+06

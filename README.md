@@ -28,13 +28,16 @@ PASS, 30 checks; the top's sign-off command was not run).
 Lock-loss counts) and repairs the loss check's choice of windows (doc/spec.rst, Scoring and lock) as
 one functional ECO on 1.0's routed top, with spare cells in each logic region
 ([runs/044-eco1-loss-count.rst](runs/044-eco1-loss-count.rst) to
-[runs/048-eco1-diodes-clock-leaves.rst](runs/048-eco1-diodes-clock-leaves.rst)). Both changes are in
+[runs/049-eco1-clock-sinks-on-leaves.rst](runs/049-eco1-clock-sinks-on-leaves.rst)). Both changes are in
 the patches under `eco/acq_top_eco1/`, and their bench tests pass on the patched RTL. The committed
-figures and views of 1.1 are run 048's build 048b, from the flow of 63000d9 (`make
+figures and views of 1.1 are run 049's build, from the flow of fb2745e (`make
 final-acq_top_eco1`): the ECO removes 1.0's antenna diodes that the rule does not need to pay for its
-area, gives the new registers clock leaves of their own, and ends at 44.998% of the core, with setup
-+1.084 ns (func, ss) and hold +0.018 ns (ff) in the final stage. The whole sign-off command on that build gives SIGNOFF OPEN: 31 checks pass, DRC, LVS, equivalence with the patched RTL, the frozen start and the rebuilt views among them, with setup +1.073 ns and hold +0.017 ns (sign-off, extracted). `clocks` (port-register skew at ss, 0.515 ns against 0.5) and `goals` (cells added, nets routed again) stay open. Release 1.0 remains the
-one to integrate.
+area, hangs the new registers on 1.0's nearest clock leaves, and ends at 44.995% of the core, with
+setup +1.072 ns (func, ss) and hold +0.051 ns (ff) in the final stage. The whole sign-off command on
+that build gives SIGNOFF OPEN: 32 checks pass, DRC, LVS, clocks, equivalence with the patched RTL,
+the frozen start and the rebuilt views among them, with setup +1.057 ns and hold +0.049 ns
+(sign-off, extracted). Only `goals` (cells added, nets routed again) stays open, a goal of the ECO's
+own that five builds have missed. Release 1.0 remains the one to integrate until 1.1 is released.
 
 What is closed:
 
@@ -46,25 +49,30 @@ What is closed:
   alone, one a mode and corner with every budget resolved, each checked in OpenSTA against the
   original constraints (E1, on 1.1's top too); releases are named by commit (E2); the ECO pays for
   its logic and a spare set in each of the top's eight logic regions inside the frozen outline, and
-  doc/handoff.rst lists the spares and the 130 um2 left (E3).
-- The ECO's function and layout with both changes (run 048, build 048b): the whole sign-off command passes 31 checks on it: bench, coverage, mutants, gate-level runs, equivalence with the patched RTL and its synthesis (`equiv`, `rtl`), the frozen start (only the 221 swept gates removed, no cell moved), placement, routing, antenna, DRC, LVS, power, IR drop, slack in every mode and corner, electrical, crossings, faults and the rebuilt views. The project's own
-  checks on the ECO's top pass: scan shift through all 20 chains, four-state reset, floorplan and
-  scan check (44.998% of 45%) and the saturation run. Flat timing with the 1.0 banks meets setup
-  (+0.451 ns) and hold (+0.017 ns) but not the bank-boundary skew (below).
+  doc/handoff.rst lists the spares and the 298 um2 left (E3).
+- The ECO's function and layout with both changes (run 049): the whole sign-off command passes 32
+  checks on it: bench, coverage, mutants, gate-level runs, equivalence with the patched RTL and its
+  synthesis (`equiv`, `rtl`), the frozen start (only the 221 swept gates removed, no cell moved),
+  placement, routing, antenna, DRC, LVS, power, IR drop, slack in every mode and corner, clocks
+  (port-register skew and clock slew), electrical, crossings, faults and the rebuilt views. The
+  project's own checks on the ECO's top pass: scan shift through all 20 chains, four-state reset,
+  floorplan and scan check (44.995% of 45%), the saturation run, and flat timing with the 1.0 banks
+  (setup +0.505 ns, hold +0.049 ns, bank-boundary skew within 250 ps, the worst -242.4 ps at ss).
   Release 1.1's views are in `views/acq_top_eco1/` and `views/release-1.1.sha256`, written from
-  build 048b.
+  build 049.
 
 What is open:
 
-- Release 1.1 is not signed off (`signoff/pending`, run 048's figures). The sign-off command leaves `clocks` open: the port registers' clock skew at ss is 0.515 ns against 0.5 (6 of 123, `lock1_locked_reg` the latest), because the repair step's first slew round put a buffer on the clock net `clknet_4_11_0_clk_core_regs`, which the 16 new clock leaves had loaded, and every leaf below it runs a stage later. For the same
-  reason flat timing (`scripts/flat_timing.tcl`) reads a bank-boundary skew of up to 735.5 ps at ss
-  against 250, the top's registers late. The ECO's goals on
-  cells added (952 against 802) and nets routed again (5,347 against 3,000) are missed: the repair
-  after routing adds about 150 long-wire, hold and slew buffers on the patch's spread nets, and the
-  nets of the downsized cells, of the removed diodes and of the repair's changes are routed again.
-  The repair step's first detailed routes stop twice on reset pins without access point
-  (`DRT-1231`) and are run again by `flow/acq_top_eco1/restarts.sh`; why those pins lose their
-  access points is not known.
+- Release 1.1 is not signed off (`signoff/pending`, run 049's figures). The ECO's goals on cells
+  added (909 against 802) and nets routed again (5,201 against 3,000) are missed: the repair after
+  routing adds long-wire, hold and slew buffers on the patch's spread nets, and the nets of the
+  downsized cells, of the removed diodes and of the repair's changes are routed again. Runs 044 to
+  049 missed them by different routes, so they stay listed with their figures and causes. Bank 2's
+  flat boundary skew at ss (-242.4 ps) is within 8 ps of its 250 ps budget.
+  The repair step's first detailed route stops on a reset pin without access point (`DRT-1231`,
+  `u_replay2.u_reader.active_reg/RESET_B`) and is run again by `flow/acq_top_eco1/restarts.sh`.
+  The repair step also left the channel between bank 0 and bank 1 without fill, which the fill step
+  `5_2_fill` mends. Neither cause is known.
 - The review's C4 is done only in part: the tree is still balanced at the clock stage, on global routes
   and in the ECO, and the 1.0 ECO still splits wide clock nets, re-hangs long feeds, repeats the SRAM
   clock pins' wires and trims the registers that face the banks (run 042).
@@ -118,7 +126,7 @@ the top is run 042's, built from the flow of 7cc18d4 and rebuilt identically in 
 | static IR drop | 2% top, 1% bank | bank 0.0086%, top 0.568% | 041 bank, 042 top |
 | power at tt | | bank 12.29 mW; top 161.04 mW with each SRAM at its 10 mW estimate | 041 bank, 042 top |
 | scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` from 042 |
-| release 1.1 top (ECO) sign-off | SIGNOFF PASS | SIGNOFF OPEN, 31 checks pass (DRC, LVS, equiv, frozen, rebuilt among them); `clocks` open on port-register skew (0.515 ns at ss against 0.5) and `goals` on cells added (952 against 802) and nets routed again (5,347 against 3,000); setup +1.073 ns at ss, hold +0.017 ns at ff (sign-off, extracted); utilization 44.998%; flat timing misses the bank-boundary skew at ss (up to 735.5 ps against 250) | 048 (build 048b, flow of 63000d9) |
+| release 1.1 top (ECO) sign-off | SIGNOFF PASS | SIGNOFF OPEN, 32 checks pass (DRC, LVS, clocks, equiv, frozen, rebuilt among them); `goals` open on cells added (909 against 802) and nets routed again (5,201 against 3,000); setup +1.057 ns at ss, hold +0.049 ns at ff (sign-off, extracted); utilization 44.995%; flat timing passes, bank-boundary skew at most 242.4 ps at ss | 049 (flow of fb2745e) |
 | scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels: 20 chains in 2,294 shift cycles, the bank alone in 1,560; four-state pass | 042 |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, bank 29/30 and 16/20 | 042 top, 041 bank (doc/mutants.rst) |
 | coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | 042 top, 041 bank |
@@ -171,7 +179,7 @@ into `views/` with the pin tables and the checksums of the rest (`views/release-
 
 The ECO of release 1.1 patches a copy of `rtl/`, `tb/` and `model/` (`make eco1-source`, from
 `eco/acq_top_eco1/*.patch`) and edits 1.0's final top in steps: `make synth-acq_top_eco1`, then
-`build/acq_top_eco1/{2_cones.json,3_patch.odb,4_place.odb,5_route.odb,5_1_repair.odb}` and
+`build/acq_top_eco1/{2_cones.json,3_patch.odb,4_place.odb,5_route.odb,5_1_repair.odb,5_2_fill.odb}` and
 `make final-acq_top_eco1`.
 
 Other targets: `make final-acq_bank`, `make views-acq_bank`, `make place-acq_top`,
