@@ -158,7 +158,7 @@ synthesized top (its placement is an ECO step on the routed 1.0 top), and holds 
 levels to the floorplan and scan targets with `scripts/check_floorplan.tcl` (and shows that check
 failing on each bad input).
 
-CI takes about 50 minutes (a clean clone of b863345 with `JOBS=4`, run 048), far over the 20 it
+CI takes about 50 minutes (a clean clone of fb2745e with `JOBS=4`, run 049), far over the 20 it
 aims at. Most of it is the sign-off runs with mutants and coverage, the ECO's top longest because its
 600,000-cycle saturation test also runs under both, and the bank's flow to its views.
 
