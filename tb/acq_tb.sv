@@ -605,12 +605,16 @@ module acq_tb;
     int windows_before = model[c].windows_done;
     int overflows_before = model[c].overflows;
     bit overflow_near = model[c].backlog() >= BUFFER_SYMBOLS - 64;
+    bit locked_since_reset = model[c].locks != model[c].locks_at_core_reset;
     logic [31:0] value;
     ring_read(REG_CARRIER_STATUS + c, value);
     if (model[c].state != state_before || model[c].overflows != overflows_before || model[c].resyncing) return;
     overflow_near |= model[c].backlog() >= BUFFER_SYMBOLS - 64;
     if (value[4] != held_for_bist) model[c].error($sformatf("CARRIER_STATUS %h: held bit, expected %0d", value, held_for_bist));
     if (value[3]) model[c].error($sformatf("CARRIER_STATUS %h: bank overrun", value));
+    if (value[1] && !locked_since_reset) begin
+      model[c].error($sformatf("CARRIER_STATUS %h: conjugation bit set with no lock since the core reset", value));
+    end
     if (value[0] != (state_before == CARRIER_LOCKED)) begin
       model[c].error($sformatf("CARRIER_STATUS %h: locked bit, model state %s", value, state_before.name()));
     end
@@ -2349,6 +2353,10 @@ module acq_tb;
       set_locked_source(c, LOCKED_NUMERATOR[rate], LOCKED_DENOMINATOR[rate]);
       source_budget[c] = 3 * WINDOW_SYMBOLS - 1;
     end
+
+    // Status before the sources resume. Both seeds have carriers locked at rate 5/6 before some of these
+    // resets, so a conjugation bit that the reset missed shows here.
+    check_all_status();
     resume_sources(4'hF);
 
     limit = core_cycle + 3 * WINDOW_SYMBOLS + 100;

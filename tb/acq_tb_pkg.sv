@@ -503,6 +503,7 @@ package acq_tb_pkg;
     bit pause_request;
     longint resume_cycle;
     int locks;
+    int locks_at_core_reset;
     int lock_latency_worst;
     int lock_latency_last;
     int last_lock_window;
@@ -561,6 +562,7 @@ package acq_tb_pkg;
       pause_request = 0;
       resume_cycle = 0;
       locks = 0;
+      locks_at_core_reset = 0;
       lock_latency_worst = 0;
       lock_latency_last = 0;
       last_lock_window = -1;
@@ -705,6 +707,7 @@ package acq_tb_pkg;
       pause_request = 0;
       swap_armed = 0;
       resyncing = 0;
+      locks_at_core_reset = locks;
     endfunction
 
     function void restart_at_next_symbol(int expected);
