@@ -18,10 +18,12 @@ proc fill_free_sites {} {
 
 # Antennas left after detailed routing
 # Each round frees the filled sites that its diodes need, then fills again
-# and runs the given routing command. Returns the number of rounds.
+# and runs the given routing command. Returns the number of rounds. A round
+# adds at most ten diodes to a gate, and a long net into a small gate can
+# need three or four rounds once diodes no longer count as gates.
 proc antenna_rounds {route_command} {
   set rounds 0
-  while {[check_antennas] && $rounds < 3} {
+  while {[check_antennas] && $rounds < 5} {
     remove_fillers
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     fill_free_sites

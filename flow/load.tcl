@@ -9,7 +9,8 @@ set_thread_count $::env(THREADS)
 # Technology, cells and macros
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 read_lef $kit/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/lef/sky130_fd_sc_hd.lef
+# The cells' run-time LEF, whose antenna diode has no gate area (flow/platform/cell_lef.tcl)
+read_lef build/platform/sky130_fd_sc_hd.lef
 foreach lef $macro_lefs {
   read_lef $lef
 }

@@ -21,7 +21,7 @@ if {$::env(VIEW) eq "lef"} {
   # one of our gates while its own antenna check passed. Each pin gets the
   # gate and diffusion areas of the cells on its net, read from their LEFs.
   set pin_areas {}
-  foreach lef [concat [list $kit/lef/sky130_fd_sc_hd.lef] $macro_lefs] {
+  foreach lef [concat [list build/platform/sky130_fd_sc_hd.lef] $macro_lefs] {
     set channel [open $lef r]
     foreach line [split [read $channel] "\n"] {
       if {[regexp {^MACRO\s+(\S+)} $line -> master]} {

@@ -1,0 +1,52 @@
+Antenna diodes counted as gates
+===============================
+
+A measurement of the top's GDS, with the metal and transistors inside the macros, found nets of
+both tops above the technology LEF's antenna limit, 17 in 1.0's ``acq_top`` and 19 in 1.1's
+``acq_top_eco1``, while the flow's ``check_antennas`` and the sign-off command's ``antenna`` check
+passed. The worst of 1.0 was ``u_bank0/scan_in[1]`` (net ``net6952``) at 9,850 on met3 against
+4,513.
+
+Cause
+-----
+
+The kit's LEF gives the DIODE pin of ``sky130_fd_sc_hd__diode_2`` an ``ANTENNAGATEAREA`` of
+0.4347 um2, the same as its ``ANTENNADIFFAREA``. OpenROAD's antenna checker takes every input pin
+with a gate area for a gate, so each diode that repair adds to a net also adds 0.4347 um2 to the
+gate area that divides the net's metal. A diode does raise the limit, through its diffusion, but
+the checker also lowered the ratio, and repair stopped long before the metal was protected.
+
+We rebuilt 1.0's top from the flow of d6d4a1a at 8 threads (its routing stage, 52 min) and read
+``net6952`` in ``5_route.odb``. It runs from ``wire6965`` (``buf_16``) at x = 1,154 um to the bank
+pin at x = 303 um, on met3 for about 770 um before a met4 jumper near the driver, with eleven
+diodes beside the bank pin. ``check_antennas -net net6952 -verbose`` gave for the bank pin::
+
+    Layer: met3
+      Partial area ratio:  250.88
+      Required ratio: 4512.68 (Side area)
+
+The same routing read from the DEF, with the diode's gate area taken out of the cell LEF::
+
+    Layer: met3
+      Partial area ratio: 9771.87
+      Required ratio: 4512.68 (Side area) (VIOLATED)
+
+The gate area was 0.126 + 11 x 0.4347 = 4.908 um2 in the first reading and 0.126 in the second,
+which accounts for the factor of 39. With the corrected model the whole routed top of that build
+had 25 nets over the limit, among them 11 of the 17 that the measurement named. The others were
+added or changed by the post-route ECO stage, which that check did not read.
+
+The bank's own GDS had no piece of metal over its limit (the highest, 232 on met1 against 400),
+and the bank's pins carry almost no metal of their own above met2. The SRAMs' input pins measure
+0.6 um2 of gate (0.222 on ``clk0`` and ``clk1``) with up to 114 um2 of met3 side area inside the
+macro, so the 0.06 um2 that their run-time LEF states keeps the top's check on the safe side.
+
+Fix
+---
+
+``flow/platform/cell_lef.tcl`` writes ``build/platform/sky130_fd_sc_hd.lef``, the kit's LEF
+without the gate area of its antenna cell, and ``flow/load.tcl`` reads it in place of the kit's.
+The database carries the corrected model from the floorplan on, so the flow's repair and the
+sign-off command's ``antenna`` check, which reads the final database, both see the true ratio.
+The antenna rounds after detailed routing may now run five times instead of three, since a round
+adds at most ten diodes to a gate. Every level was rebuilt.

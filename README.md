@@ -41,8 +41,8 @@ own that five builds have missed. Release 1.0 remains the one to integrate until
 
 What is closed:
 
-- Release 1.0: both levels pass the whole sign-off command, with the release bars in run 043's clean
-  checkout, and the project's own checks pass (scan shift through all 20 chains, four-state reset,
+- Release 1.0: both levels pass the whole sign-off command (its antenna check with the kit's diode
+  model, see What is open), with the release bars in run 043's clean checkout, and the project's own checks pass (scan shift through all 20 chains, four-state reset,
   floorplan and scan check, bank port-register spread, flat timing with 109 to 178 ps of
   bank-boundary skew against 250 ps).
 - The review of 1.0 (doc/design_review.rst, E1 to E3): the hand-off SDCs in `views/` now stand
@@ -63,6 +63,14 @@ What is closed:
 
 What is open:
 
+- The layouts of both tops as built in runs 042 (1.0) and 049 (1.1) break the antenna rule in the
+  GDS on 17 and 19 nets, the worst at 9,850 on met3 against 4,513 (1.0) and 14,501 against 5,785
+  (1.1), although the flow's and the sign-off command's `check_antennas` passed them. The kit's LEF
+  gives the antenna diode a gate area, so the checker took each added diode for a gate as well
+  ([runs/050-antenna-diode-gate-area.rst](runs/050-antenna-diode-gate-area.rst)). The flow now reads
+  a run-time cell LEF without it, and the sign-off command's antenna check, which reads the final
+  database, then sees these nets. Both levels are being rebuilt with it; until their sign-off runs
+  are recorded, the figures on this page are those of the earlier builds.
 - Release 1.1 is not signed off (`signoff/pending`, run 049's figures). The ECO's goals on cells
   added (909 against 802) and nets routed again (5,201 against 3,000) are missed: the repair after
   routing adds long-wire, hold and slew buffers on the patch's spread nets, and the nets of the
