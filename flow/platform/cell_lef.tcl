@@ -1,11 +1,9 @@
 # Run-time copy of the cell library's LEF for the flow: tclsh cell_lef.tcl OUT_DIR
 #
 # The kit gives the antenna diode's DIODE pin an ANTENNAGATEAREA equal to its
-# diffusion area. OpenROAD's antenna checker then takes every diode for a gate
-# as well, so each diode that repair adds divides the computed ratio by the
-# gates' total area. A net into one 0.126 um2 gate read 251 on met3 with eleven
-# diodes where the layout has 9,772 against a limit of 4,513. The copy keeps
-# the diodes' diffusion areas and drops their gate areas.
+# diffusion area. OpenROAD's antenna checker would take every diode for a gate
+# as well and divide a net's metal by the diodes' area too. The copy keeps the
+# diodes' diffusion areas and drops their gate areas.
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set out_dir [lindex $argv 0]
