@@ -7,22 +7,24 @@ integration notes), six SRAMs, one MBIST controller and four scan chains of its 
 with the Viterbi decoder in its northeast notch, feeds its met5 supply straps from the west and east
 die edges, and reaches its registers over the ring.
 
-This page describes release 1.0 (commit 96f4292), the release to integrate. Release 1.1, which adds
+This page describes release 1.0 (commit 96f4292), whose top breaks the antenna rule (see Antennas
+below), and build 050's top, which repairs that. Release 1.1, which adds
 the lock-loss counts as an ECO of this top, has a final layout and views but is not signed off yet
 (see Release 1.1 below). Every figure on
 this page comes from run 042 (release 1.0) unless the text names another run; the bank is run 039's,
 unchanged since. Both levels are signed off: the bank's sign-off run gave SIGNOFF
 PASS (30 checks, with the release bars), and the top's gave SIGNOFF PASS with 32 checks passed
-(``frozen`` and ``record`` do not apply). The top's figures come from that run's report, on the final
-database whose layout, netlist and parasitics ``views/release-1.0.sha256`` lists, and from the views
-written from that database. The project's own checks pass on the same build, flat timing across both
+(``frozen`` and ``record`` do not apply). The top's figures come from that run's report and from the views
+written from that database. Build 050's top, the same netlist with the antenna repair, also gave
+SIGNOFF PASS with 32 checks; its layout, netlist and parasitics are the ones that
+``views/release-1.0.sha256`` now lists, and ``views/acq_top/`` holds its views. The project's own checks pass on the same build, flat timing across both
 levels among them.
 
 Views
 -----
 
 The views that can be read as text are committed under ``views/``. The layouts, netlists and
-parasitics are not committed, and ``views/release-1.0.sha256`` holds their checksums as run 042 built them.
+parasitics are not committed, and ``views/release-1.0.sha256`` holds their checksums as build 050 built them.
 
 .. list-table::
    :header-rows: 1
@@ -559,6 +561,31 @@ Known limits
   (SDF). The scan shift simulation is the only one on both final netlists.
 - Only scan shift is simulated. No capture patterns were generated and no fault coverage was measured.
 
+Antennas
+--------
+
+OpenROAD's antenna checker takes every input pin with an ``ANTENNAGATEAREA`` for a gate. The kit's
+LEF gives the antenna diode ``sky130_fd_sc_hd__diode_2`` such an area as well as its diffusion, so a
+level that reads the kit's LEF counts each diode on a net as a gate and passes nets that break the
+rule. Release 1.0's top (run 042) has 17 such nets. The flow reads a run-time cell LEF without the
+diode's gate area (``flow/platform/cell_lef.tcl``), and the top's databases and abstract carry that
+model from build 050 on. An integrating level should read the same corrected LEF, or its antenna
+check will pass what the layout does not.
+
+The top's abstract states, for each signal pin, the gate and diffusion areas of the cells on its
+net. Release 1.0's abstract counted the port nets' diodes as gate area too (``rst_core_n`` read
+0.6822 um2 where its gates have 0.2475); build 050's abstract gives the gates alone.
+
+The SRAMs' run-time LEF gives every input pin 0.06 um2 of gate area, since the kit's LEF gives none.
+A measurement of the SRAMs' GDS found 0.6 um2 of gate on the data, address and control pins and
+0.222 um2 on the clocks, with up to 114 um2 of met3 side area inside the macro on the address pins
+and 50 um2 on the 512-word macro's ``clk0``. Against the 0.06 um2 the top's check allows less metal
+on each of these pins than the layout can take, for any number of diodes.
+
+Build 050's top has 2,910 antenna diodes, 2,804 of them from the routing stage's five rounds.
+``check_antennas`` finds no violation on its final database, nor does a measurement of its GDS
+that joins each metal to everything below it and counts the macros' own metal and transistors.
+
 Figures and the runs that checked them
 --------------------------------------
 
@@ -597,7 +624,7 @@ Figures and the runs that checked them
      - 161.0 mW
      - sign-off ``power``
    * - utilization of the L core
-     - 44.996% (target 45%)
+     - 44.996% (target 45%); build 050: 45.027%
      - floorplan check on the final layout
    * - MBIST run
      - 10,297 cycles
@@ -606,7 +633,8 @@ Figures and the runs that checked them
      - 4 x 887 at the top, 519 to 520 in the banks
      - ``scripts/scan_map.tcl``, scan shift simulation
    * - DRC, LVS, antennas
-     - 0 violations
+     - 0 violations, the antennas with the kit's diode model (17 nets over the limit in the GDS);
+       build 050: 0 with the corrected model
      - sign-off ``drc``, ``lvs``, ``antenna``
    * - outline and pins
      - pin table below

@@ -74,7 +74,13 @@ timing views and the supply crossings are the same for each. The abstract obstru
 the core (x = 5.22 to 340.24 um, y = 5.20 to 690.92 um), so nothing of the top may route across a bank
 below met5. Each signal pin states the antenna gate and diffusion areas of the cells on its net inside
 the bank (for example ``ANTENNAGATEAREA 0.8520`` on ``clk_core``), so that the top's antenna check and
-repair count them. The top's sign-off ``macros`` check of run 041 found the abstract, the timing
+repair count them. The areas are read from the flow's cell LEF, in which the antenna diode has a
+diffusion area and no gate area (``flow/platform/cell_lef.tcl``). The kit's own LEF also gives the
+diode a gate area, and OpenROAD's antenna checker then counts every diode on a net as a gate, so a
+level that reads the kit's LEF passes nets that break the rule. The figures are totals, with no
+metal of the bank's own: a measurement of the bank's GDS found at most 12.4 um2 of side area inside
+the bank on any pin's net, except ``scan_in[0]``, whose gate joins only through 23.2 um2 of met3, and
+``scan_out[0]``, whose driver joins only from met3 with 192.5 um2 of met3 on the net. The top's sign-off ``macros`` check of run 041 found the abstract, the timing
 views and the RTL to agree on every pin.
 
 Supply

@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.tcl from the final database of acq_bank (6_final.odb, sha256 8c334afb82e89ff98efdc094e509c3cc9a3cdc26e527d3111ade4001146f32dc). Do not edit.
+.. Written by scripts/pin_table.tcl from the final database of acq_bank (6_final.odb, sha256 10532adb6e988ac30a9e03563ef916d1f1a579465ec7af44b72143f353d1c218). Do not edit.
 
 Die outline of ``acq_bank``, 345.46 x 690.92 um over its bounding box, with its vertices in order (um):
 

@@ -1,4 +1,4 @@
-.. Written by scripts/pin_table.tcl from the final database of acq_top (6_final.odb, sha256 9ab9c43d3e9f2643b4d165e9fb328f8a48d1be260420f55304688cc699ee07c8). Do not edit.
+.. Written by scripts/pin_table.tcl from the final database of acq_top (6_final.odb, sha256 4079d45bb6990c13a20b6cdd240093eabca86fbb0a6642477b935c21d901e3d8). Do not edit.
 
 Die outline of ``acq_top``, 3181.36 x 2393.60 um over its bounding box, with its vertices in order (um):
 

@@ -3,6 +3,16 @@ Quarteira-ACQ release notes
 
 Each release is named by its commit.
 
+Antenna repair of the top (not released)
+----------------------------------------
+
+The tops of release 1.0 and of 1.1's build 049 break the antenna rule in the GDS, on 17 and 19
+nets, because OpenROAD's checker took the kit's antenna diodes for gates
+(``runs/050-antenna-diode-gate-area.rst``). The flow now reads a run-time cell LEF in which the
+diode has no gate area. Build 050 rebuilt the bank, unchanged, and the 1.0 top, which now has
+2,910 diodes and no net over the limit, at 45.027% of its L core against the 45% target. Its
+views replace release 1.0's in ``views/acq_top/``. 1.1's ECO has not been rebuilt on it.
+
 Release 1.1 (not released)
 --------------------------
 
@@ -29,8 +39,8 @@ slack to spare. Its new registers hang on 1.0's nearest clock leaves. The final 
 
 It is not released: the sign-off command gives SIGNOFF OPEN on run 049's build, with 32 checks
 passing and one item listed in ``signoff/pending``, the ECO's own goals on cells added (909 against
-802) and nets routed again (5,201 against 3,000). Flat timing with the 1.0 banks passes. Until 1.1 is
-released, release 1.0 is the one to integrate.
+802) and nets routed again (5,201 against 3,000). Flat timing with the 1.0 banks passes. Build 049
+also carries release 1.0's antenna fault (see above).
 
 Release 1.0
 -----------

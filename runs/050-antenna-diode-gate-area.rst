@@ -50,3 +50,81 @@ The database carries the corrected model from the floorplan on, so the flow's re
 sign-off command's ``antenna`` check, which reads the final database, both see the true ratio.
 The antenna rounds after detailed routing may now run five times instead of three, since a round
 adds at most ten diodes to a gate. Every level was rebuilt.
+
+Build 050
+---------
+
+``make final-acq_top`` at 8 threads on the flow of 5e269b9, from an empty build folder. The bank's
+netlist, abstract and timing views came out equal to release 1.0's, since the bank's antenna repair
+needed no more than it had. At the top, the repair on the global routes inserted the same 283
+jumpers as before (diodes do not exist yet at that point), and the rounds after detailed routing
+then saw the true ratios:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routing stage, after
+     - nets over the limit
+     - diodes added
+   * - first detailed route
+     - 304
+     - 2,085
+   * - round 1
+     - 41
+     - 433
+   * - round 2
+     - 13
+     - 172
+   * - round 3
+     - 3
+     - 68
+   * - round 4
+     - 2
+     - 46
+   * - round 5
+     - 2
+     -
+
+The two left (``net6702`` into ``u_bank0/ctl_rate_mask[0]`` and the clock wire of replay SRAM 2's
+``clk0``) were rerouted by the post-route ECO stage, whose own antenna rounds ended at 0. The
+routing stage took 4,104 s (3,121 s in the first rebuild of this session with the kit's LEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 042
+     - build 050
+   * - antenna cells
+     - 2,144 after routing
+     - 2,804 after routing, 2,910 final
+   * - cells, cell area
+     - 21,003, 231,475.8 um2
+     - 21,735, 233,395.1 um2
+   * - utilization of the L core (floorplan check)
+     - 44.996%
+     - 45.027%
+   * - setup at ss, func (final stage)
+     - +1.058 ns
+     - +0.990 ns
+   * - hold at ff (final stage)
+     - +0.050 ns
+     - +0.051 ns
+   * - ``check_antennas`` on the final database
+     - 0 (diodes taken for gates)
+     - 0
+   * - GDS measurement, pieces over the limit
+     - 19 on the routing stage's database
+     - 0
+
+The GDS measurement is a KLayout script kept outside the project, which joins every layer up to each
+metal and counts gates, diffusion and metal inside the macros as well. On the earlier routing
+stage's database it gave 9,771.9 on met3 against 4,512.7 for ``net6952``, as the corrected
+``check_antennas`` did. It is not one of the project's checks. Its closest piece on build 050 is
+``net6701`` into ``u_bank0/ctl_rate_mask[1]``, 1,291 um2 of met3 over the 0.126 um2 gate with 30.9
+um2 of diffusion, at 0.88 of its limit. The rounds put 65 diodes on that net beside its buf_12
+driver, because the jumpers on the global routes left its met3 run whole.
+
+The 660 more diodes, with the repair they drew, cost 1,919 um2 of cell area, and the top now stands
+0.027 points over its 45% utilization target. That miss is listed in ``signoff/pending`` with this
+figure.

@@ -17,19 +17,19 @@ acq_bank,wire_length_um,288264
 acq_top,bench_lock_latency_cycles,213
 acq_top,bench_mbist_cycles,10297
 acq_top,bench_pairs_per_kcycle,1000
-acq_top,cell_area_um2,231476
+acq_top,cell_area_um2,233395
 acq_top,core_area_um2,7.49767e+06
 acq_top,die_area_um2,7.6149e+06
-acq_top,excepted_endpoints,3672
+acq_top,excepted_endpoints,3674
 acq_top,exceptions,22
-acq_top,hold_slack_ns,0.049772
+acq_top,hold_slack_ns,0.050284
 acq_top,max_delays_ns,12.5
 acq_top,period_ns,12.5
-acq_top,power_mw,161.036
-acq_top,setup_slack_ns,1.07159
+acq_top,power_mw,161.141
+acq_top,setup_slack_ns,0.998998
 acq_top,synth_cells,15294
-acq_top,timed_endpoints,27600
-acq_top,wire_length_um,1.55131e+06
+acq_top,timed_endpoints,27601
+acq_top,wire_length_um,1.55219e+06
 acq_top_eco1,bench_lock_latency_cycles,213
 acq_top_eco1,bench_mbist_cycles,10297
 acq_top_eco1,bench_pairs_per_kcycle,1000

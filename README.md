@@ -14,15 +14,19 @@ scan.
 layouts, netlists and parasitics are those of run 042 (record [runs/042-top-boundary-trim.rst](runs/042-top-boundary-trim.rst)),
 built from the flow of 7cc18d4, and a clean checkout of 7cc18d4 reproduced them in run 043
 ([runs/043-release-clean-checkout.rst](runs/043-release-clean-checkout.rst)) with SIGNOFF PASS on both
-levels under the release bars. `make final-acq_bank final-acq_top` and `make release-1.0` still build
-it: in run 044's build both final netlists matched `views/release-1.0.sha256` byte for byte, the bank
-and the 1.0 top passed the sign-off command again (the top's `rebuilt` check in a run of its own once
-its views were built), and the project's own checks passed. Run 045's build matched the checksums
-again (the sign-off command was not run on it). Run 046 rebuilt the top after the comment that its
-SDCs gained in bd1f6f9: the netlist equals the checksums again, and the database equals run 045's
-(the sign-off command was not run on it). Run 047 built both levels on a new machine from an empty
-build folder: both netlists equal the checksums, and the bank passed the sign-off command (SIGNOFF
-PASS, 30 checks; the top's sign-off command was not run).
+levels under the release bars. Its top breaks the antenna rule in the GDS on 17 nets, which the
+sign-off command's antenna check passed because OpenROAD took the kit's antenna diodes for gates
+([runs/050-antenna-diode-gate-area.rst](runs/050-antenna-diode-gate-area.rst)). Release 1.0's top is
+therefore not to be integrated as it stands.
+
+**The 1.0 top as this checkout builds it** (`make final-acq_top`, build 050 from the flow of 5e269b9)
+has the same netlist before routing and the same bank, and the antenna repair now sees the true ratios:
+2,910 antenna diodes, no net over the limit in `check_antennas` or in a measurement of the whole GDS
+with the macros' own metal and transistors. The whole sign-off command gives it SIGNOFF PASS (32 checks,
+setup +0.999 ns at ss and hold +0.050 ns at ff, extracted), and it misses one target of the project's
+own checks: the L core's utilization is 45.027% against 45%, since the diodes added 1,919 um2.
+`views/acq_top/` and `views/release-1.0.sha256` hold build 050's views. The bank is release 1.0's, byte
+for byte, and passed the whole sign-off command again in this build (SIGNOFF PASS, 30 checks).
 
 **Release 1.1 is not signed off.** It adds the lock-loss counts `LOSS_COUNT<c>` (doc/interface.rst,
 Lock-loss counts) and repairs the loss check's choice of windows (doc/spec.rst, Scoring and lock) as
@@ -36,15 +40,28 @@ area, hangs the new registers on 1.0's nearest clock leaves, and ends at 44.995%
 setup +1.072 ns (func, ss) and hold +0.051 ns (ff) in the final stage. The whole sign-off command on
 that build gives SIGNOFF OPEN: 32 checks pass, DRC, LVS, clocks, equivalence with the patched RTL,
 the frozen start and the rebuilt views among them, with setup +1.057 ns and hold +0.049 ns
-(sign-off, extracted). Only `goals` (cells added, nets routed again) stays open, a goal of the ECO's
-own that five builds have missed. Release 1.0 remains the one to integrate until 1.1 is released.
+(sign-off, extracted). Only `goals` (cells added, nets routed again) stayed open there, a goal of
+the ECO's own that five builds have missed. Build 049 edits run 042's top, so it carries the same
+antenna fault (19 nets over the limit in the GDS, the worst `u_bank0/sym_sign_q` at 14,501 on met3
+against 5,785), and its diode removal judged with the same wrong model. `make final-acq_top_eco1`
+now starts from build 050's top with the corrected cell LEF; that ECO build was not run in this
+session, so 1.1's layout is open.
 
 What is closed:
 
 - Release 1.0: both levels pass the whole sign-off command (its antenna check with the kit's diode
-  model, see What is open), with the release bars in run 043's clean checkout, and the project's own checks pass (scan shift through all 20 chains, four-state reset,
+  model, see above), with the release bars in run 043's clean checkout, and the project's own checks pass (scan shift through all 20 chains, four-state reset,
   floorplan and scan check, bank port-register spread, flat timing with 109 to 178 ps of
   bank-boundary skew against 250 ps).
+- Build 050's top, the 1.0 netlist with the antenna repair on the corrected diode model
+  ([runs/050-antenna-diode-gate-area.rst](runs/050-antenna-diode-gate-area.rst)): the whole sign-off
+  command passes 32 checks (antenna, DRC and LVS among them), a measurement of its GDS with the
+  macros' own metal finds no net over the limit (the closest at 0.88 of it), and the project's own
+  checks pass except utilization: scan shift through all 20 chains, four-state reset, and flat timing
+  (setup +0.883 ns, hold +0.050 ns, bank-boundary skew at most 232.4 ps at ss).
+- The bench reads every carrier's `CARRIER_STATUS` right after each core reset of `test=resets`, and
+  a conjugation bit set with no lock since the reset fails it. A lost reset of
+  `conjugation_unresolved` in `rtl/acq_lock_control.sv` now fails both seeds of that run.
 - The review of 1.0 (doc/design_review.rst, E1 to E3): the hand-off SDCs in `views/` now stand
   alone, one a mode and corner with every budget resolved, each checked in OpenSTA against the
   original constraints (E1, on 1.1's top too); releases are named by commit (E2); the ECO pays for
@@ -53,7 +70,8 @@ What is closed:
 - The ECO's function and layout with both changes (run 049): the whole sign-off command passes 32
   checks on it: bench, coverage, mutants, gate-level runs, equivalence with the patched RTL and its
   synthesis (`equiv`, `rtl`), the frozen start (only the 221 swept gates removed, no cell moved),
-  placement, routing, antenna, DRC, LVS, power, IR drop, slack in every mode and corner, clocks
+  placement, routing, antenna (with the kit's diode model, see What is open), DRC, LVS, power, IR
+  drop, slack in every mode and corner, clocks
   (port-register skew and clock slew), electrical, crossings, faults and the rebuilt views. The
   project's own checks on the ECO's top pass: scan shift through all 20 chains, four-state reset,
   floorplan and scan check (44.995% of 45%), the saturation run, and flat timing with the 1.0 banks
@@ -63,14 +81,15 @@ What is closed:
 
 What is open:
 
-- The layouts of both tops as built in runs 042 (1.0) and 049 (1.1) break the antenna rule in the
-  GDS on 17 and 19 nets, the worst at 9,850 on met3 against 4,513 (1.0) and 14,501 against 5,785
-  (1.1), although the flow's and the sign-off command's `check_antennas` passed them. The kit's LEF
-  gives the antenna diode a gate area, so the checker took each added diode for a gate as well
+- Release 1.1's layout (build 049) breaks the antenna rule on 19 nets, as run 042's top did on 17,
+  although `check_antennas` passed them: the kit's LEF gives the antenna diode a gate area, so the
+  checker took each added diode for a gate as well
   ([runs/050-antenna-diode-gate-area.rst](runs/050-antenna-diode-gate-area.rst)). The flow now reads
-  a run-time cell LEF without it, and the sign-off command's antenna check, which reads the final
-  database, then sees these nets. Both levels are being rebuilt with it; until their sign-off runs
-  are recorded, the figures on this page are those of the earlier builds.
+  a run-time cell LEF without it, and build 050's top passes. The ECO has not been rebuilt on build
+  050's top (`signoff/pending`, `acq_top_eco1:antenna`).
+- The top of build 050 stands at 45.027% of its L core against the 45% target (`signoff/pending`,
+  `floorplan`): the 660 more diodes that the true ratios need cost 1,919 um2, and no cell was
+  downsized to pay for them.
 - Release 1.1 is not signed off (`signoff/pending`, run 049's figures). The ECO's goals on cells
   added (909 against 802) and nets routed again (5,201 against 3,000) are missed: the repair after
   routing adds long-wire, hold and slew buffers on the patch's spread nets, and the nets of the
@@ -95,7 +114,7 @@ What is open:
 
 ![acq_top routed layout](doc/images/acq_top.png)
 
-*The routed top of run 042, 3,181 x 2,394 um with the Viterbi decoder's notch at the northeast and
+*The routed top of build 050, 3,181 x 2,394 um with the Viterbi decoder's notch at the northeast and
 the score SRAMs in the north of the west leg, metal layers (same script on its `6_final.gds`).*
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -111,31 +130,33 @@ with a record of each run that decided something.
 (run 042), and found no RTL bug. Any later RTL change needs a reason from a report, a review or a
 failing test.
 
-Figures: the bank is run 039's (signed off again in run 041, and with the release bars in run 042);
-the top is run 042's, built from the flow of 7cc18d4 and rebuilt identically in run 043. Bank rows name the run that measured them.
+Figures: the bank is run 039's (signed off again in run 041, and with the release bars in run 042;
+its netlist is unchanged in build 050, which passed the sign-off command again); the top's are run
+042's unless a row names build 050, the antenna repair of run 050 from the flow of 5e269b9. Bank rows
+name the run that measured them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (`--release`) | 042 and 043 (bank of 039) |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks; with the release bars in the clean checkout | 042 (`--record`), 043 (`--release`) |
-| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +2.735 ns setup at ss, +0.095 ns hold at ff; top +1.072 ns setup at ss, +0.050 ns hold at ff, every mode (sign-off, extracted) | 041 bank, 042 top |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks; with the release bars in the clean checkout; build 050: SIGNOFF PASS, 32 checks | 042 (`--record`), 043 (`--release`), 050 (`--record`) |
+| core clock at ss, 1.60 V, 100 C | 12.5 ns, 300 ps setup uncertainty, 5% OCV | bank +2.735 ns setup at ss, +0.095 ns hold at ff; top +1.072 ns setup at ss, +0.050 ns hold at ff, every mode (sign-off, extracted); build 050's top +0.999 ns and +0.050 ns | 041 bank, 042 top, 050 |
 | placed slack at ss, within 5% of the period | at least -0.625 ns | bank func +4.272, shift +18.022 ns; top func +1.401, shift +8.250, bist +1.401 ns (`3_place.rpt`, mode SDCs) | 039 bank, 042 top |
 | final slack in the flow's own report | | top func +1.058, shift +3.015, bist +1.177 ns setup at ss; hold +0.050 ns at ff | 042 (`6_final.rpt`) |
-| flat timing across the hierarchy | bank-boundary skew at most 250 ps | setup +0.873 ns, hold +0.050 ns, SRAM read paths met; worst pair at ss: bank 0 +109 ps, bank 1 +162, bank 2 +178, bank 3 -170 (38 to 62 ps at ff); bank insertion 2,580 ps at ss against the flow's 2,580 | 042 |
+| flat timing across the hierarchy | bank-boundary skew at most 250 ps | setup +0.873 ns, hold +0.050 ns, SRAM read paths met; worst pair at ss: bank 0 +109 ps, bank 1 +162, bank 2 +178, bank 3 -170 (38 to 62 ps at ff); bank insertion 2,580 ps at ss against the flow's 2,580. Build 050: setup +0.883 ns, hold +0.050 ns, worst pair at ss bank 0 +81.0, bank 1 -232.4, bank 2 +184.2, bank 3 -162.4 ps | 042, 050 |
 | throughput | one pair per cycle per carrier | 1000 pairs per 1,000 cycles, lowest carrier | bench `test=workload`, sign-off 042 |
 | lock decision | within 256 cycles of a window's last symbol | 213 cycles | bench `test=workload`, sign-off 042 |
 | MBIST run | under 40,000 cycles | 10,297 cycles, also on the final netlist (`gatesim`) | bench `test=bist`, sign-off 042 |
 | cells, first synthesis | about 16,000 per bank and at the top | bank 9,122, top 15,294 without its banks | 042 |
 | hypothesis slots | 46 to 96, 92 planned | 92 | `rtl/acq_pkg.sv` |
-| utilization | 45% top, 50% bank | bank 49.43%, top 44.996% of its L core, final layouts | 042 (floorplan check on the final databases) |
+| utilization | 45% top, 50% bank | bank 49.43%, top 44.996% of its L core, final layouts; build 050's top 45.027%, a miss (`signoff/pending`) | 042, 050 (floorplan check on the final databases) |
 | bank cell spread | every quarter of the core in use | quarters 42.9% to 49.6% cell density | 042 (floorplan check, item `spread`) |
 | outline | L at 45% top, 50% bank; die area at most 7,650,000 and 240,000 um2 | top 3,181.36 x 2,393.60 um (7,614,903 um2), notch 1,422.32 x 949.28 um; bank 345.46 x 690.92 um (238,685 um2) | 042 (`goals`) |
 | bank port-register spread | 100 ps | 14.3 ps at ss (mean 2.654 ns with the bank SDC's `buf_2` drive), 8.0 ps at ff (mean 1.020 ns) | 042 (`scripts/bank_port_skew.tcl`) |
-| static IR drop | 2% top, 1% bank | bank 0.0086%, top 0.568% | 041 bank, 042 top |
-| power at tt | | bank 12.29 mW; top 161.04 mW with each SRAM at its 10 mW estimate | 041 bank, 042 top |
+| static IR drop | 2% top, 1% bank | bank 0.0086%, top 0.568%; build 050's top 0.569% | 041 bank, 042 top, 050 |
+| power at tt | | bank 12.29 mW; top 161.04 mW with each SRAM at its 10 mW estimate; build 050's top 161.14 mW | 041 bank, 042 top, 050 |
 | scan | 4 chains per level, at most 1,000 flops | bank 4 x 519 to 520, top 4 x 887 with a lockup latch in chain 3 | `doc/scan_map_*.txt` from 042 |
 | release 1.1 top (ECO) sign-off | SIGNOFF PASS | SIGNOFF OPEN, 32 checks pass (DRC, LVS, clocks, equiv, frozen, rebuilt among them); `goals` open on cells added (909 against 802) and nets routed again (5,201 against 3,000); setup +1.057 ns at ss, hold +0.049 ns at ff (sign-off, extracted); utilization 44.995%; flat timing passes, bank-boundary skew at most 242.4 ps at ss | 049 (flow of fb2745e) |
-| scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels: 20 chains in 2,294 shift cycles, the bank alone in 1,560; four-state pass | 042 |
+| scan shift and four-state reset simulations | every chain shifts; no unknown control output | pass on both final levels: 20 chains in 2,294 shift cycles, the bank alone in 1,560; four-state pass | 042, 050 |
 | mutants | 26 of 30, 14 of 20 in control | top 29/30 and 19/20, bank 29/30 and 16/20 | 042 top, 041 bank (doc/mutants.rst) |
 | coverage | 90% lines and branches | top 99.0% and 98.8%, bank 96.6% and 98.2% | 042 top, 041 bank |
 | project faults | each fails a check | 4 of 4 caught, and 1 more at a release only | 042 (`faults`) |
