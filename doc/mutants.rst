@@ -120,9 +120,9 @@ bench. The draw is unchanged, so the survivor numbers are run 038's.
        engine's 16 blind cycles end. A bank driven on its own pins could show it.
      - survives, a miss at the bank level
 
-A lost reset of ``conjugation_unresolved`` in the lock control, planted by hand, is killed in both
-seeds of ``test=resets``, which reads every carrier's ``CARRIER_STATUS`` right after each reset round's
-core reset.
+A lost reset of ``conjugation_unresolved`` in the lock control, a one-line change outside the draw,
+fails both seeds of ``test=resets``, which reads every carrier's ``CARRIER_STATUS`` right after each
+reset round's core reset.
 
 Aimed restarts
 --------------
