@@ -37,7 +37,7 @@ $(PLATFORM_VIEWS) &: flow/platform/sram_views.tcl
 
 # Run-time cell LEF, read by every OpenROAD stage through flow/load.tcl
 CELL_LEF := build/platform/sky130_fd_sc_hd.lef
-$(CELL_LEF): flow/platform/cell_lef.tcl
+$(CELL_LEF): flow/platform/cell_lef.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 	tclsh flow/platform/cell_lef.tcl build/platform
 
 .PHONY: platform FORCE
