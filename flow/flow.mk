@@ -35,10 +35,12 @@ PLATFORM_VIEWS := $(foreach macro,$(PLATFORM_SRAMS),build/platform/$(macro).lef 
 $(PLATFORM_VIEWS) &: flow/platform/sram_views.tcl
 	tclsh flow/platform/sram_views.tcl build/platform
 
-# Run-time cell LEF, read by every OpenROAD stage through flow/load.tcl
+# Run-time cell LEF, read by every OpenROAD stage through flow/load.tcl, so
+# each stage hashes the two together
 CELL_LEF := build/platform/sky130_fd_sc_hd.lef
 $(CELL_LEF): flow/platform/cell_lef.tcl $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 	tclsh flow/platform/cell_lef.tcl build/platform
+LOAD_INPUTS := flow/load.tcl $(CELL_LEF)
 
 .PHONY: platform FORCE
 platform: $(PLATFORM_VIEWS) $(CELL_LEF)
@@ -65,14 +67,14 @@ build/$(1)/1_synth.v: build/$(1)/hash/1_synth
 	@cat build/$(1)/reports/1_synth.rpt
 
 build/$(1)/hash/2_floorplan: build/$(1)/1_synth.v $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) flow/floorplan.tcl flow/load.tcl $(CELL_LEF) FORCE
+		$(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) flow/floorplan.tcl $(LOAD_INPUTS) FORCE
 	$$(hash_inputs)
 build/$(1)/2_floorplan.odb: build/$(1)/hash/2_floorplan
 	$$(call run_stage,$(1),floorplan,build/$(1)/reports/2_floorplan.log,BLOCK=$(1) openroad -no_init -exit flow/floorplan.tcl)
 	@cat build/$(1)/reports/2_floorplan.rpt
 
 build/$(1)/hash/3_place: build/$(1)/2_floorplan.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/place.tcl flow/scan.tcl flow/fanout.tcl flow/scenes.tcl flow/load.tcl $(CELL_LEF) FORCE
+		flow/place.tcl flow/scan.tcl flow/fanout.tcl flow/scenes.tcl $(LOAD_INPUTS) FORCE
 	$$(hash_inputs)
 build/$(1)/3_place.odb: build/$(1)/hash/3_place
 	$$(call run_stage,$(1),placement,build/$(1)/reports/3_place.log,BLOCK=$(1) openroad -no_init -exit flow/place.tcl)
@@ -89,14 +91,14 @@ route-$(1): build/$(1)/5_route.odb
 final-$(1): build/$(1)/6_final.gds
 
 build/$(1)/hash/4_cts: build/$(1)/3_place.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/cts.tcl flow/scenes.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_procs.tcl) flow/load.tcl $(CELL_LEF) FORCE
+		flow/cts.tcl flow/scenes.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_procs.tcl) $(LOAD_INPUTS) FORCE
 	$$(hash_inputs)
 build/$(1)/4_cts.odb: build/$(1)/hash/4_cts
 	$$(call run_stage,$(1),clock tree,build/$(1)/reports/4_cts.log,BLOCK=$(1) openroad -no_init -exit flow/cts.tcl)
 	@cat build/$(1)/reports/4_cts.rpt
 
 build/$(1)/hash/5_route: build/$(1)/4_cts.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/route.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl) flow/load.tcl $(CELL_LEF) FORCE
+		flow/route.tcl flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/clock_route.tcl flow/$(1)/clock_procs.tcl) $(LOAD_INPUTS) FORCE
 	$$(hash_inputs)
 build/$(1)/5_route.odb: build/$(1)/hash/5_route
 	$$(call run_stage,$(1),routing,build/$(1)/reports/5_route.log,BLOCK=$(1) openroad -no_init -exit flow/route.tcl)
@@ -104,7 +106,7 @@ build/$(1)/5_route.odb: build/$(1)/hash/5_route
 
 # Post-route ECO on extracted parasitics, for the blocks that have it
 build/$(1)/hash/5_1_eco: build/$(1)/5_route.odb $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_edits.tcl flow/$(1)/clock_procs.tcl flow/$(1)/clock_split.tcl flow/$(1)/clock_trim.tcl) flow/load.tcl $(CELL_LEF) FORCE
+		flow/eco.tcl flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl flow/grt_layers.tcl flow/scenes.tcl $$(wildcard flow/$(1)/eco_edits.tcl flow/$(1)/clock_procs.tcl flow/$(1)/clock_split.tcl flow/$(1)/clock_trim.tcl) $(LOAD_INPUTS) FORCE
 	$$(hash_inputs)
 build/$(1)/5_1_eco.odb: build/$(1)/hash/5_1_eco
 	$$(call run_stage,$(1),post-route ECO,build/$(1)/reports/5_1_eco.log,BLOCK=$(1) openroad -no_init -exit flow/eco.tcl)
@@ -114,7 +116,7 @@ build/$(1)/5_1_eco.odb: build/$(1)/hash/5_1_eco
 # parasitics at each corner and the GDS itself
 $(1)_ROUTED := build/$(1)/$(if $(filter $(1),$(ECO_BLOCKS)),5_1_eco,5_route).odb
 build/$(1)/hash/6_final: $$($(1)_ROUTED) $$($(1)_SETUP) $$($(1)_SDC) $$($(1)_MACROS) \
-		flow/finish.tcl flow/extract.tcl flow/scenes.tcl flow/load.tcl $(CELL_LEF) FORCE
+		flow/finish.tcl flow/extract.tcl flow/scenes.tcl $(LOAD_INPUTS) FORCE
 	$$(hash_inputs)
 build/$(1)/6_final.gds: build/$(1)/hash/6_final
 	$$(call run_stage,$(1),final stage,build/$(1)/reports/6_final.log,BLOCK=$(1) ROUTED_DB=$$($(1)_ROUTED) openroad -no_init -exit flow/finish.tcl)
@@ -131,7 +133,7 @@ define view_rules
 .PHONY: views-$(1)
 views-$(1): build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 
-build/$(1)/hash/views: build/$(1)/6_final.gds $$($(1)_SETUP) $$($(1)_SDC) flow/views.tcl flow/load.tcl $(CELL_LEF) FORCE
+build/$(1)/hash/views: build/$(1)/6_final.gds $$($(1)_SETUP) $$($(1)_SDC) flow/views.tcl $(LOAD_INPUTS) FORCE
 	$$(hash_inputs)
 build/$(1)/views/$(1).lef: build/$(1)/hash/views
 	$$(call run_stage,$(1),abstract,build/$(1)/reports/views_lef.log,BLOCK=$(1) VIEW=lef openroad -no_init -exit flow/views.tcl)

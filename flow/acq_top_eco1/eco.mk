@@ -75,7 +75,7 @@ $(ECO1_BUILD)/2_cones.json: $(ECO1_BUILD)/hash/2_cones
 
 # The patched logic in 1.0's final database
 $(ECO1_BUILD)/hash/3_patch: $(ECO1_BUILD)/2_cones.json build/acq_top/6_final.gds $(ECO1_SETUP) \
-		flow/$(ECO1)/patch.tcl flow/load.tcl $(CELL_LEF) FORCE
+		flow/$(ECO1)/patch.tcl $(LOAD_INPUTS) FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/3_patch.odb: $(ECO1_BUILD)/hash/3_patch
 	$(call run_stage,$(ECO1),patch,$(ECO1_BUILD)/reports/3_patch.log,BLOCK=$(ECO1) openroad -no_init -exit flow/$(ECO1)/patch.tcl)
@@ -83,7 +83,7 @@ $(ECO1_BUILD)/3_patch.odb: $(ECO1_BUILD)/hash/3_patch
 
 # New cells legalized, scan stitched, spares
 $(ECO1_BUILD)/hash/4_place: $(ECO1_BUILD)/3_patch.odb $(ECO1_SETUP) $(acq_top_SDC) flow/$(ECO1)/place.tcl \
-		flow/$(ECO1)/eco_procs.tcl flow/load.tcl $(CELL_LEF) FORCE
+		flow/$(ECO1)/eco_procs.tcl $(LOAD_INPUTS) FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/4_place.odb: $(ECO1_BUILD)/hash/4_place
 	$(call run_stage,$(ECO1),placement,$(ECO1_BUILD)/reports/4_place.log,BLOCK=$(ECO1) openroad -no_init -exit flow/$(ECO1)/place.tcl)
@@ -92,7 +92,7 @@ $(ECO1_BUILD)/4_place.odb: $(ECO1_BUILD)/hash/4_place
 # Area recovered, then the changed nets routed
 $(ECO1_BUILD)/hash/5_route: $(ECO1_BUILD)/4_place.odb build/acq_top/6_final.gds $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
 		flow/$(ECO1)/route.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/diodes.tcl flow/$(ECO1)/landings.py flow/$(ECO1)/eco_procs.tcl flow/$(ECO1)/restarts.sh flow/routed_setup.tcl flow/fill.tcl flow/grt_layers.tcl \
-		flow/scenes.tcl flow/load.tcl $(CELL_LEF) FORCE
+		flow/scenes.tcl $(LOAD_INPUTS) FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/hash/5_route
 	$(call run_stage,$(ECO1),routing,$(ECO1_BUILD)/reports/5_route.log,BLOCK=$(ECO1) sh flow/$(ECO1)/restarts.sh flow/$(ECO1)/route.tcl $(ECO1_BUILD)/objects/5_route_access_nets.txt)
@@ -101,14 +101,14 @@ $(ECO1_BUILD)/5_route.odb: $(ECO1_BUILD)/hash/5_route
 # Repair on the ECO's own extraction
 $(ECO1_BUILD)/hash/5_1_repair: $(ECO1_BUILD)/5_route.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
 		flow/$(ECO1)/repair.tcl flow/$(ECO1)/recover.tcl flow/$(ECO1)/diodes.tcl flow/$(ECO1)/landings.py flow/$(ECO1)/eco_procs.tcl flow/$(ECO1)/restarts.sh flow/routed_setup.tcl flow/extract.tcl flow/fill.tcl \
-		flow/grt_layers.tcl flow/scenes.tcl flow/load.tcl $(CELL_LEF) FORCE
+		flow/grt_layers.tcl flow/scenes.tcl $(LOAD_INPUTS) FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/5_1_repair.odb: $(ECO1_BUILD)/hash/5_1_repair
 	$(call run_stage,$(ECO1),repair,$(ECO1_BUILD)/reports/5_1_repair.log,BLOCK=$(ECO1) sh flow/$(ECO1)/restarts.sh flow/$(ECO1)/repair.tcl $(ECO1_BUILD)/objects/5_1_repair_access_nets.txt)
 	@cat $(ECO1_BUILD)/reports/5_1_repair.rpt
 
 # Fill in the sites that the repair step left empty
-$(ECO1_BUILD)/hash/5_2_fill: $(ECO1_BUILD)/5_1_repair.odb $(ECO1_SETUP) flow/$(ECO1)/fill_holes.tcl flow/load.tcl $(CELL_LEF) FORCE
+$(ECO1_BUILD)/hash/5_2_fill: $(ECO1_BUILD)/5_1_repair.odb $(ECO1_SETUP) flow/$(ECO1)/fill_holes.tcl $(LOAD_INPUTS) FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/5_2_fill.odb: $(ECO1_BUILD)/hash/5_2_fill
 	$(call run_stage,$(ECO1),fill,$(ECO1_BUILD)/reports/5_2_fill.log,BLOCK=$(ECO1) openroad -no_init -exit flow/$(ECO1)/fill_holes.tcl)
@@ -118,7 +118,7 @@ $(ECO1_BUILD)/5_2_fill.odb: $(ECO1_BUILD)/hash/5_2_fill
 .PHONY: final-$(ECO1)
 final-$(ECO1): $(ECO1_BUILD)/6_final.gds
 $(ECO1_BUILD)/hash/6_final: $(ECO1_BUILD)/5_2_fill.odb $(ECO1_SETUP) $(acq_top_SDC) $(acq_top_MACROS) \
-		flow/finish.tcl flow/extract.tcl flow/scenes.tcl flow/load.tcl $(CELL_LEF) FORCE
+		flow/finish.tcl flow/extract.tcl flow/scenes.tcl $(LOAD_INPUTS) FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/hash/6_final
 	$(call run_stage,$(ECO1),final stage,$(ECO1_BUILD)/reports/6_final.log,BLOCK=$(ECO1) ROUTED_DB=$(ECO1_BUILD)/5_2_fill.odb openroad -no_init -exit flow/finish.tcl)
@@ -128,7 +128,7 @@ $(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/hash/6_final
 .PHONY: views-$(ECO1)
 views-$(ECO1): $(ECO1_BUILD)/views/acq_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO1_BUILD)/views/acq_top_$(corner).lib)
 
-$(ECO1_BUILD)/hash/views: $(ECO1_BUILD)/6_final.gds $(ECO1_SETUP) $(acq_top_SDC) flow/views.tcl flow/load.tcl $(CELL_LEF) FORCE
+$(ECO1_BUILD)/hash/views: $(ECO1_BUILD)/6_final.gds $(ECO1_SETUP) $(acq_top_SDC) flow/views.tcl $(LOAD_INPUTS) FORCE
 	$(hash_inputs)
 $(ECO1_BUILD)/views/acq_top.lef: $(ECO1_BUILD)/hash/views
 	$(call run_stage,$(ECO1),abstract,$(ECO1_BUILD)/reports/views_lef.log,BLOCK=$(ECO1) VIEW=lef openroad -no_init -exit flow/views.tcl)
