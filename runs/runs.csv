@@ -48,4 +48,5 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 048a-eco1-diodes-clock-leaves,2026-12-26,b863345+,acq_top_eco1,final,1.052,0.000,0.044,,24,233589.0,20714,record 048-eco1-diodes-clock-leaves; build 048a on b863345 with the diode removal and repair-start pruning not yet committed: clock leaf never behind a clock_delay cell; slew buffer halfway; 1828 1.0 diodes removed (4574.4 um2) and 1225 pruned in repair; routing 432 downsizes 1538 nets; repair two DRT-1231 restarts 83 downsizes; 45.0306% (747 diodes put back); whole sign-off on a copy: 27 pass; drc 24 nwell.2a and lvs VDD open from empty sites after the last slew round; clocks 201 ps tt; goals cells_added 912 nets_rerouted 4172
 048b-eco1-diodes-clock-leaves,2026-12-26,63000d9,acq_top_eco1,final,1.084,0.000,0.018,,0,231580.9,20793,record 048-eco1-diodes-clock-leaves; build 048b: 16 clock leaves for the new registers; repair reserve holds 70% of pruned diodes; fill after each slew round; routing 457 downsizes 1572 nets; repair two DRT-1231 restarts 386 downsizes 2031 nets; 44.998%; whole sign-off SIGNOFF OPEN with 31 checks passing; clock slew passes; port skew 0.515 ns at ss and flat bank-boundary skew up to 735.5 ps at ss from a slew buffer put on clknet_4_11_0; goals cells_added 952 nets_rerouted 5347; scan shift four-state floorplan and saturation checks pass
 049-eco1-clock-sinks-on-leaves,2026-12-26,fb2745e,acq_top_eco1,final,1.072,0.000,0.051,,0,231413.2,20747,record 049-eco1-clock-sinks-on-leaves; 40 new clock pins on 9 of 1.0 leaves (at most 8 each; farthest 69.5 um) and no clock buffer added; slew rounds skip clock nets; routing 443 downsizes 1510 nets; repair one DRT-1231 restart 361 downsizes 1902 nets; 44.995%; first sign-off LVS open from an unfilled channel between bank 0 and bank 1 mended by fill step 5_2 (3027 fill cells); whole sign-off SIGNOFF OPEN with 32 checks passing (clocks drc lvs among them); goals cells_added 909 nets_rerouted 5201; flat timing passes (bank skew -242.4 ps at ss); scan shift four-state floorplan and saturation checks pass
+050a-antenna-kit-lef,2026-12-27,d6d4a1a,acq_top,route,,,,0,0,228547.9,,record 050; 1.0 top rebuilt with the kit cell LEF (routing stage 3121 s; stopped in its post-route ECO stage when the fix was made); check_antennas read net6952 at 250.88 on met3 with 11 diodes counted as gates; the same DEF with the corrected cell LEF read 9771.87 against 4512.68 and 25 nets over the limit; GDS measurement of this database 19 pieces over
 050-antenna-diode-gate-area,2026-12-27,5e269b9,acq_top,signoff,0.999,0.000,0.050,0,0,233395.1,21735,kit LEF counts diode_2 as a gate (0.4347 um2) so check_antennas passed 17 nets over the limit in 1.0 GDS (net6952 250.88 read vs 9771.87 true on met3 against 4512.68); run-time cell LEF without it; routing rounds 304 41 13 3 2 2 nets and 2804 diodes; eco stage ends at 0; 2910 antenna cells; SIGNOFF PASS 32 checks; GDS measurement 0 (closest 0.88); floorplan utilization 45.027% against 45% (miss); flat timing pass; bank netlist unchanged and SIGNOFF PASS
