@@ -381,7 +381,9 @@ BIST map
 A BIST run is March C- with an all-zero and all-one data background, run twice: first with reads on
 port 0, then with reads on port 1; writes always use port 0. The first failing address is the lowest
 address at which a compare failed in the first pass that failed. ``BIST_STATUS`` bit 1 rises when the
-run ends and stays high until the next start; ``BIST_CYCLES`` then holds the run's length.
+run ends and stays high until the next start; ``BIST_CYCLES`` then holds the run's length. In a run
+that finds a fault, bit 2 rises eight cycles before bit 1, while bit 0 is still set, so a poll in
+those cycles reads 0x5; the results are final by then.
 
 Where requests meet
 -------------------
