@@ -1,14 +1,14 @@
 # Antenna diodes of 1.0 that the rule does not need
 #
-# 1.0's antenna rounds after detailed routing left 2,193 diodes on 498 nets,
-# up to 11 on one net (u_bank0's scan inputs). With every diode taken off,
-# 407 of those nets still had each partial and cumulative ratio at 70% of
-# its limit or less, which is the margin that the rounds repair to
-# (-ratio_margin 30), and those nets held 1,837 diodes, about 4,600 um2
-# (a probe of 1.0's final database). The ECO pays for its patch with area,
-# so those diodes are removed and their nets are routed again with the
-# others, before the area budget is taken. Only nets that the patch left as
-# they were are judged, on their 1.0 wires.
+# 1.0's antenna rounds after detailed routing leave diodes on nets that may
+# pass the rule with margin without them once the patch has moved wires.
+# The ECO pays for its patch with area, so the diodes of each net that the
+# patch left as it was are removed where every partial and cumulative ratio
+# of that net stays at 70% of its limit or less without them, which is the
+# margin that the rounds repair to (-ratio_margin 30); their nets are routed
+# again with the others, before the area budget is taken. Only nets that the
+# patch left as they were are judged, on their 1.0 wires. The ratios are
+# check_antennas' on the run-time cell LEF, where the diode is no gate.
 
 # Worst ratio of a net over its limits, from check_antennas -verbose text
 proc worst_antenna_ratio {net_name text} {
