@@ -319,38 +319,55 @@ proc legalize_with_room {cells {fill_kept_in {}}} {
   error "no legal place for [llength $cells] cells: $message"
 }
 
-# repair_antennas with every gap in the diodes' names held
+# repair_antennas with the standing diodes' names set aside
 # The kit's command names its diodes ANTENNA_<n>: it starts at the first n
-# without an instance and counts up from there without looking again. The
-# patch sweeps two of 1.0's diodes (ANTENNA_417 and ANTENNA_655), so the
-# second new diode took the name of a diode that stands and the command
-# stopped with signal 11 (run 046: dbInst::create was asked for ANTENNA_417,
-# then ANTENNA_418). Each gap below the highest n is held by an unplaced,
-# unconnected diode while the command runs, and the holders are removed after.
+# without an instance and counts up without looking again, so with gaps
+# among the standing names (the patch and the ECO's diode removal make
+# them) a new diode can take a standing one's name, and dbInst::create then
+# stops with signal 11 (run 046). Instances that hold the gaps are no cure,
+# since the command's detailed placement legalizes them too (DPL-0036, run
+# 051). So the standing diodes take other names while the command runs and
+# get their own back after it, and its new diodes are numbered on from the
+# highest standing one, in the order it made them.
 if {[info commands repair_antennas_kit] eq ""} {
   rename repair_antennas repair_antennas_kit
 }
+proc rename_inst {inst name} {
+  set old [$inst getName]
+  if {![$inst rename $name]} {
+    error "ECO: $old could not be renamed $name"
+  }
+}
 proc repair_antennas {args} {
   set block [ord::get_db_block]
-  set taken {}
+  set standing {}
   set highest 0
   foreach inst [$block getInsts] {
     if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
-      dict set taken $index 1
+      lappend standing $inst $index
       set highest [expr {max($highest, $index)}]
     }
   }
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-  set holders {}
-  for {set index 1} {$index < $highest} {incr index} {
-    if {![dict exists $taken $index]} {
-      lappend holders [odb::dbInst_create $block $master ANTENNA_$index]
-    }
+  foreach {inst index} $standing {
+    rename_inst $inst ECO_STANDING_ANTENNA_$index
   }
   catch {repair_antennas_kit {*}$args} message options
-  foreach holder $holders {
-    odb::dbInst_destroy $holder
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
+      lappend added [list $index $inst]
+    }
   }
-  puts "ECO: repair_antennas ran with [llength $holders] gaps in the diodes' names held"
+  set added [lsort -integer -index 0 $added]
+  foreach entry $added {
+    rename_inst [lindex $entry 1] ECO_ADDED_ANTENNA_[lindex $entry 0]
+  }
+  foreach {inst index} $standing {
+    rename_inst $inst ANTENNA_$index
+  }
+  foreach entry $added {
+    rename_inst [lindex $entry 1] ANTENNA_[incr highest]
+  }
+  puts "ECO: repair_antennas added [llength $added] diodes beside [expr {[llength $standing] / 2}] standing ones"
   return -options $options $message
 }
