@@ -319,55 +319,52 @@ proc legalize_with_room {cells {fill_kept_in {}}} {
   error "no legal place for [llength $cells] cells: $message"
 }
 
-# repair_antennas with the standing diodes' names set aside
+# repair_antennas with every gap in the diodes' names held
 # The kit's command names its diodes ANTENNA_<n>: it starts at the first n
 # without an instance and counts up without looking again, so with gaps
 # among the standing names (the patch and the ECO's diode removal make
 # them) a new diode can take a standing one's name, and dbInst::create then
-# stops with signal 11 (run 046). Instances that hold the gaps are no cure,
-# since the command's detailed placement legalizes them too (DPL-0036, run
-# 051). So the standing diodes take other names while the command runs and
-# get their own back after it, and its new diodes are numbered on from the
-# highest standing one, in the order it made them.
+# stops with signal 11 (run 046). Each gap below the highest n is held by an
+# unconnected diode while the command runs, and the holders are removed
+# after. The command's own detailed placement legalizes every unfixed cell,
+# and unplaced holders could not all be placed at the die's corner (run 051:
+# 229 of 4,066, DPL-0036), so the holders stand fixed inside the outline of
+# a hard macro, where no cell may go. Renaming the diodes instead breaks the
+# detailed router's record of the new ones (run 051: DRT-0297).
 if {[info commands repair_antennas_kit] eq ""} {
   rename repair_antennas repair_antennas_kit
 }
-proc rename_inst {inst name} {
-  set old [$inst getName]
-  if {![$inst rename $name]} {
-    error "ECO: $old could not be renamed $name"
-  }
-}
 proc repair_antennas {args} {
   set block [ord::get_db_block]
-  set standing {}
+  set taken {}
   set highest 0
+  set macro_box ""
   foreach inst [$block getInsts] {
     if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
-      lappend standing $inst $index
+      dict set taken $index 1
       set highest [expr {max($highest, $index)}]
     }
-  }
-  foreach {inst index} $standing {
-    rename_inst $inst ECO_STANDING_ANTENNA_$index
-  }
-  catch {repair_antennas_kit {*}$args} message options
-  set added {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
-      lappend added [list $index $inst]
+    if {$macro_box eq "" && [[$inst getMaster] isBlock]} {
+      set macro_box [$inst getBBox]
     }
   }
-  set added [lsort -integer -index 0 $added]
-  foreach entry $added {
-    rename_inst [lindex $entry 1] ECO_ADDED_ANTENNA_[lindex $entry 0]
+  if {$macro_box eq ""} {
+    error "ECO: no hard macro to hold the diodes' names in"
   }
-  foreach {inst index} $standing {
-    rename_inst $inst ANTENNA_$index
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set holders {}
+  for {set index 1} {$index < $highest} {incr index} {
+    if {![dict exists $taken $index]} {
+      set holder [odb::dbInst_create $block $master ANTENNA_$index]
+      $holder setLocation [$macro_box xMin] [$macro_box yMin]
+      $holder setPlacementStatus FIRM
+      lappend holders $holder
+    }
   }
-  foreach entry $added {
-    rename_inst [lindex $entry 1] ANTENNA_[incr highest]
+  catch {repair_antennas_kit {*}$args} message options
+  foreach holder $holders {
+    odb::dbInst_destroy $holder
   }
-  puts "ECO: repair_antennas added [llength $added] diodes beside [expr {[llength $standing] / 2}] standing ones"
+  puts "ECO: repair_antennas ran with [llength $holders] gaps in the diodes' names held"
   return -options $options $message
 }
