@@ -323,7 +323,7 @@ Lock-loss counts
 ``LOSS_COUNT<c>`` (release 1.1 on) lets software see how often carrier c loses its lock without
 polling ``CARRIER_STATUS<c>`` faster than a loss and the search after it take. A loss is a return
 from LOCKED to SEARCH because ``LOSS_WINDOWS`` consecutive checked windows of the locked hypothesis
-were bad. We call the core cycle in which the lock control decides it the loss cycle. The count is 1
+were bad. The core cycle in which the lock control decides it is the loss cycle. The count is 1
 higher from the next cycle, and ``lock<c>_locked`` falls two cycles after the loss cycle. The count
 stays at 255 once it gets there and never wraps.
 

@@ -129,7 +129,7 @@ Aimed restarts
 
 Survivors 22 and 29 of the bank need a restart that lands on a known symbol, and survivor 26 of the
 top one that lands a few cycles before a lock decision. A restart command crosses from the ring clock,
-so the bench cannot place it by itself. We measure the landing instead. The two restarts in traffic of
+so the bench cannot place it by itself. The bench measures the landing instead. The two restarts in traffic of
 ``restart_while_flowing`` land on symbols that the replay later singles out, and on carriers 0 and 2,
 which send a symbol every cycle, the restart symbol's take cycle minus the cycle in which the request
 rises gives the landing latency (6 cycles in ``test=restart``). Both restarts and both carriers must
@@ -148,8 +148,8 @@ gives the carrier's hypothesis and whose own first check counts a violation when
 zeros. The full check over the real stream would pass, so the mutant lowers the hypothesis's window 0
 count by one. ``LOCK_THRESHOLD`` is set one below the hypothesis's window 2 score, which must refuse that
 decision, and window 3 must lock. Carriers 0 and 1 use the straight formers, 2 and 3 the swapped ones,
-and carriers 1 and 3 checks that end on Q, so the test reaches all 20 formers and tap sets. We planted
-the mutant by hand only at the one the draw picked (rate 7/8, end on I, straight).
+and carriers 1 and 3 checks that end on Q, so the test reaches all 20 formers and tap sets. The mutant
+was planted by hand only at the one the draw picked (rate 7/8, end on I, straight).
 
 ``restart_before_decision`` measures each carrier's lock latency with its engine partner's windows 256
 cycles away, then repeats the search and aims a restart 2 to 5 cycles before the lock would rise. With
@@ -167,7 +167,7 @@ Proofs
 The two proofs run from the project root in a few seconds, for example
 ``sby -f tb/formal/period_onehot.sby -d build/formal/period_onehot``. They are not part of CI.
 ``period_onehot.sby`` replaces the kit's clock gate cell with a latch model and assumes reset in the
-first cycle and ``scan_en`` low. Each proof failed when we planted a fault in a copy of its RTL (the
+first cycle and ``scan_en`` low. Each proof failed with a fault planted in a copy of its RTL (the
 period counter reset to two hot bits, and ``counting`` without ``history_valid``).
 
 Weaknesses

@@ -7,8 +7,8 @@ was 0.48 ns at ss, and the insertion delay changed by 0.72 ns between that drive
 The top would see a bank whose latency follows the strength of its own driver.
 
 The bank's ``clock.tcl`` now puts a ``clkbuf_16`` right at the pin after the tree is built. The tree
-builder stops at a buffer that is there before it runs and leaves that buffer's net unbuilt. We tried
-that once: the 166 ungated registers hung on one long net, repair added 442 hold buffers and setup
+builder stops at a buffer that is there before it runs and leaves that buffer's net unbuilt. One trial
+did that: the 166 ungated registers hung on one long net, repair added 442 hold buffers and setup
 slack fell to 0.12 ns. So the buffer goes in afterwards. It adds
 one stage to every sink alike and leaves the balance as it was.
 

@@ -19,7 +19,7 @@ reached 0.18 um into the cell that holds the pins, and the global router takes a
 obstruction crosses anywhere in a cell as blocked there. Every vertical track in those cells was
 blocked, and each ``dout`` wire that left its pin upwards overflowed.
 
-We first moved the capture flops 7 um away from the edge, out of that cell. That left 121
+A first trial moved the capture flops 7 um away from the edge, out of that cell. That left 121
 overflows in the same cells, because the wires still had to leave the pins' cell, so the change
 was taken out again. With the top edges 0.6 um above a multiple of 6.9 um the obstructions end
 just below a cell boundary, the pins reach into the cell above, and that cell keeps its vertical

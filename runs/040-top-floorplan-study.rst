@@ -3,7 +3,7 @@ Top floorplan study: three macro arrangements to global route
 
 Up to run 038 every macro of the top stood in the south band: the banks, the replay block east of
 them, and the score SRAMs 250 um above the banks. About 27% of the L core, most of the west leg's
-north, held nothing (run 038 picture). We compared that arrangement with two that use the whole L,
+north, held nothing (run 038 picture). That arrangement was compared with two that use the whole L,
 each from synthesis to global route in a copy of the working tree that df44f44 then committed (the
 flow on the sign-off modes' SDCs, before its layout growth of 1.45), with the steps of
 ``scripts/floorplan_study.sh`` at 4 threads, side by side. The bank views came from run 039's first
@@ -97,8 +97,8 @@ logic then crowds the column's single channel.
 wire, 54 fewer repair cells and about half the full routing cells. The score engines and the
 arbiter spread into the channel above the banks instead of packing between the banks and the score
 SRAMs. It costs 3,254 um2 more at the clock stage (49 more clock buffers and 37 more hold buffers,
-since the score SRAMs' clock and read paths are longer) and its clock trunks are longer. We adopted
-``north_scores``; the top of run 041 is built with it.
+since the score SRAMs' clock and read paths are longer) and its clock trunks are longer.
+``north_scores`` was adopted; the top of run 041 is built with it.
 
 Pictures of the three candidates after placement (``scripts/placement_picture.tcl`` on each copy's
 ``5_0_global.odb``, and on ``4_cts.odb`` for ``split_replays``, supply nets hidden):

@@ -16,8 +16,8 @@ with a gate area for a gate, so each diode that repair adds to a net also adds 0
 gate area that divides the net's metal. A diode does raise the limit, through its diffusion, but
 the checker also lowered the ratio, and repair stopped long before the metal was protected.
 
-We rebuilt 1.0's top from the flow of d6d4a1a at 8 threads (build 050a, routing stage 52 min,
-stopped in its post-route ECO stage once the cause was known) and read ``net6952`` in
+1.0's top was rebuilt from the flow of d6d4a1a at 8 threads (build 050a, routing stage 52 min,
+stopped in its post-route ECO stage once the cause was known), and a probe read ``net6952`` in
 ``5_route.odb``. It runs from ``wire6965`` (``buf_16``) at x = 1,154 um to the bank
 pin at x = 303 um, on met3 for about 770 um before a met4 jumper near the driver, with eleven
 diodes beside the bank pin. ``check_antennas -net net6952 -verbose`` gave for the bank pin::
