@@ -1,33 +1,33 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
-001-bank-first-synthesis,2026-12-21,7635c8a,acq_bank,synth,,,,,,79517.5,9089,first synthesis of the bank RTL before its commit, plain flops
+001-bank-first-synthesis,2026-12-21,7635c8a,acq_bank,synth,,,,,,79517.5,9089,"first synthesis of the bank RTL before its commit, plain flops"
 002-bank-synthesis,2026-12-22,abc317a,acq_bank,synth,,,,,,80174.4,9122,bank RTL as committed
-003-bank-floorplan,2026-12-22,abc317a,acq_bank,floorplan,,,,,,93180.6,9125,scan flops without Q_N, outline 319.24 x 638.48 um, 49.98% with taps
-004-bank-place-strings,2026-12-22,abc317a,acq_bank,place,-0.024,-0.250,-0.370,,,95614.2,9067,flow SDC, scan_en and reset as strings of 12 to 14 buffers, setup repair after repair_design
-005-bank-place-prebuffer,2026-12-22,abc317a,acq_bank,place,1.099,0.000,-0.197,,,92602.6,9070,flow SDC, repair_design -pre_placement before timing-driven placement
-006-bank-place-slew-limit,2026-12-22,abc317a,acq_bank,place,0.275,0.000,-0.260,,,93210.6,9246,flow SDC with the 1.0 ns transition limit, reset a string of 14 buffers
-007-bank-place-trees,2026-12-22,abc317a,acq_bank,place,3.014,0.000,-0.267,,,95145.0,9237,flow SDC, buffer trees by location for scan_en and the reset
-008-bank-place,2026-12-22,abc317a,acq_bank,place,3.215,0.000,0.295,,,97393.4,9464,flow SDC, synthesis buffers removed and trees for all wide nets, func mode WNS 4.379
-009-bank-cts-scenes,2026-12-22,c020993,acq_bank,cts,,,,,,111797.2,10503,first tree; both scenes timed with the ff library, 591 hold buffers
-010-bank-cts,2026-12-22,c020993,acq_bank,cts,2.088,0.000,0.093,,,107393.0,10051,libraries read before the scenes are defined, 131 hold buffers at ff
+003-bank-floorplan,2026-12-22,abc317a,acq_bank,floorplan,,,,,,93180.6,9125,"scan flops without Q_N, outline 319.24 x 638.48 um, 49.98% with taps"
+004-bank-place-strings,2026-12-22,abc317a,acq_bank,place,-0.024,-0.250,-0.370,,,95614.2,9067,"flow SDC, scan_en and reset as strings of 12 to 14 buffers, setup repair after repair_design"
+005-bank-place-prebuffer,2026-12-22,abc317a,acq_bank,place,1.099,0.000,-0.197,,,92602.6,9070,"flow SDC, repair_design -pre_placement before timing-driven placement"
+006-bank-place-slew-limit,2026-12-22,abc317a,acq_bank,place,0.275,0.000,-0.260,,,93210.6,9246,"flow SDC with the 1.0 ns transition limit, reset a string of 14 buffers"
+007-bank-place-trees,2026-12-22,abc317a,acq_bank,place,3.014,0.000,-0.267,,,95145.0,9237,"flow SDC, buffer trees by location for scan_en and the reset"
+008-bank-place,2026-12-22,abc317a,acq_bank,place,3.215,0.000,0.295,,,97393.4,9464,"flow SDC, synthesis buffers removed and trees for all wide nets, func mode WNS 4.379"
+009-bank-cts-scenes,2026-12-22,c020993,acq_bank,cts,,,,,,111797.2,10503,"first tree; both scenes timed with the ff library, 591 hold buffers"
+010-bank-cts,2026-12-22,c020993,acq_bank,cts,2.088,0.000,0.093,,,107393.0,10051,"libraries read before the scenes are defined, 131 hold buffers at ff"
 011-bank-final-margin10,2026-12-22,c020993,acq_bank,final,2.169,0.000,0.097,0,0,107546.9,10089,first GDS; sign-off slew 1.031 ns on one net at ss
 012-bank-final-margin20,2026-12-22,c020993,acq_bank,final,2.153,0.000,0.095,0,0,107622.0,10092,20% slew and capacitance margin at global route; sign-off layout timing and decks pass
 013-bank-final-clock-pin,2026-12-22,c020993,acq_bank,final,2.177,0.000,0.096,0,0,107607.0,10083,clkbuf_16 at the clock pin; insertion delay 2.45 ns at ss with a buf_2 driver; SIGNOFF PASS
-014-top-place,2026-12-22,80a09c6,acq_top,place,-1.125,-5.997,0.311,,,180908.5,15506,flow SDC (test_mode free) misses on test_mode to the banks' resets; sign-off SDCs at ss: func and bist +1.501, shift +7.221
-015-bank-signoff,2026-12-22,76a661d,acq_bank,signoff,2.521,0.000,0.110,0,0,109356.1,10249,343.16 x 686.32 um outline; SIGNOFF PASS with --record; utilisation 50.49%, clock latency 2.49 ns, skew 0.41 ns, 11.92 mW, IR 0.008%
+014-top-place,2026-12-22,80a09c6,acq_top,place,-1.125,-5.997,0.311,,,180908.5,15506,"flow SDC (test_mode free) misses on test_mode to the banks' resets; sign-off SDCs at ss: func and bist +1.501, shift +7.221"
+015-bank-signoff,2026-12-22,76a661d,acq_bank,signoff,2.521,0.000,0.110,0,0,109356.1,10249,"343.16 x 686.32 um outline; SIGNOFF PASS with --record; utilisation 50.49%, clock latency 2.49 ns, skew 0.41 ns, 11.92 mW, IR 0.008%"
 016-top-cts,2026-12-22,b445f30,acq_top,cts,-1.147,-103.384,0.297,,,201401.9,16674,bank pins driven early and SRAM clock pins balanced (flow/acq_top/clock.tcl); worst paths scan_en into ring-domain flops under the flow SDC's 12.5 ns crossing bound
-017-top-route-diodes,2026-12-22,b445f30,acq_top,route,,,,0,,,,global route without overflow, then 1877 antenna diodes on 394 nets and GRT-0232: congestion too high to go on; first antenna round changed to jumpers only
+017-top-route-diodes,2026-12-22,b445f30,acq_top,route,,,,0,,,,"global route without overflow, then 1877 antenna diodes on 394 nets and GRT-0232: congestion too high to go on; first antenna round changed to jumpers only"
 019-top-sram-edges,2026-12-22,b445f30,acq_top,place,-0.273,-0.973,0.466,0,,,15523,SRAM tops 0.6 um above the 6.9 um routing grid instead of 0.8: global-route overflow at the SRAM north edges from 144 to 0
-020-top-clock-tree,2026-12-22,b445f30,acq_top,cts,-1.147,,0.031,,,,,register tree by the tree builder, gated groups balanced with 77 delay cells, SRAM and bank pins placed by script; func and bist +0.067 ns at ss, shift +3.303; flow SDC misses only on scan_en into ring-node scan enables
-021-top-route,2026-12-22,b445f30,acq_top,route,-1.071,-94.751,-0.123,0,0,215140.1,19570,first routed top: jumper-only first antenna round then 3 rounds after detailed routing (2396 diodes); 0 router violations, 2 antenna violations left; ss setup miss is the flow SDC's scan_en crossing, hold -0.123 ns at ff from global-route parasitics
-022-flat-timing-dev,2026-12-22,02f49a8,flat,signoff,-0.173,,0.025,,,,,scripts/flat_timing.tcl on the top's own 6_final extraction (not its sign-off outputs): bank-boundary skew -523 to 614 ps at ss against 250 ps, bank registers 0.35 ns later than the top's; u_bank0 rate_mask to scan_out[4] -0.173 ns in func
+020-top-clock-tree,2026-12-22,b445f30,acq_top,cts,-1.147,,0.031,,,,,"register tree by the tree builder, gated groups balanced with 77 delay cells, SRAM and bank pins placed by script; func and bist +0.067 ns at ss, shift +3.303; flow SDC misses only on scan_en into ring-node scan enables"
+021-top-route,2026-12-22,b445f30,acq_top,route,-1.071,-94.751,-0.123,0,0,215140.1,19570,"first routed top: jumper-only first antenna round then 3 rounds after detailed routing (2396 diodes); 0 router violations, 2 antenna violations left; ss setup miss is the flow SDC's scan_en crossing, hold -0.123 ns at ff from global-route parasitics"
+022-flat-timing-dev,2026-12-22,02f49a8,flat,signoff,-0.173,,0.025,,,,,"scripts/flat_timing.tcl on the top's own 6_final extraction (not its sign-off outputs): bank-boundary skew -523 to 614 ps at ss against 250 ps, bank registers 0.35 ns later than the top's; u_bank0 rate_mask to scan_out[4] -0.173 ns in func"
 023-top-final-signoff,2026-12-22,71c0916,acq_top,signoff,-0.199,,0.025,0,0,226205.7,19699,first final top and its sign-off: fails slack (u_bank0 scan_out[0] to port on 2 mm of wire) electrical clocks antenna structure crossings record; DRC LVS IR 0.57% pass
 024-top-route-margins,2026-12-22,71c0916,acq_top,signoff,-0.039,,0.005,0,0,226205.7,19699,route with 50% slew and cap margin and 0.3 ns setup margin; fails slack (scan_in[3] to ring node) electrical (23 slew pins from detoured nets) clock slew 263 ps antenna 1 net
-025-bank-outline-118,2026-12-22,4362d46,acq_bank,signoff,3.026,0.000,0.094,0,0,107732.1,10074,layout_growth 1.18: 345.46 x 690.92 um; SIGNOFF PASS with --record; utilisation 49.04%, 12.03 mW, IR 0.009%, port-register insertion 2.377 ns ss 0.912 ns ff
+025-bank-outline-118,2026-12-22,4362d46,acq_bank,signoff,3.026,0.000,0.094,0,0,107732.1,10074,"layout_growth 1.18: 345.46 x 690.92 um; SIGNOFF PASS with --record; utilisation 49.04%, 12.03 mW, IR 0.009%, port-register insertion 2.377 ns ss 0.912 ns ff"
 026-top-outline-143,2026-12-22,4362d46,acq_top,cts,-1.137,-90.162,-1.192,,,205296.9,,top at layout_growth 1.43 (3179.06 x 2390.88 um): placed 44.27% of the L core; clock stage leaves a 1.8 ns delay cell driving a long wire to u_replay3.u_depuncture's clock gate (hold -1.19 ns ss); setup misses are the flow SDC's scan_en crossing
 027-top-clock-on-global-routes,2026-12-22,de2ac91,acq_top,route,,,,0,,,,route-stage clock balance (flow/acq_top/clock_route.tcl): bank lateness on global routes from 0.46-0.55 ns to -0.14 to -0.05 ns at ss with 1 root and 2 pin delay cells; routing not finished at commit
 028-top-final-new-outline,2026-12-22,9c32740,acq_top,final,-2.104,-170.541,0.068,0,0,228817.0,19909,new outline routed and streamed: 0 router and 0 antenna violations; 45.02% of the L core; flow SDC setup not read; no sign-off run yet
 029-top-extracted-reading,2026-12-22,9696674,acq_top,route,-0.927,,,0,0,228817.0,19909,clean rebuild equal to run 028; extracted reading: clock-net slews 3.26 ns (delay cell 427 um from its gate) and 1.12 ns (clk_ring port); ECO stage trial: 5 resizes take ss setup from -0.927 to -0.047 ns
-030-top-signoff-eco,2026-12-22,a003caf,acq_top,signoff,1.434,,0.001,0,0,228733.1,20000,gates beside registers and ring pin buffer; post-route ECO (135 hold buffers); sign-off 27 pass: slack antenna drc lvs pass; fail electrical 7 pins (2 detoured nets) and clocks (port skew 0.573 ns, pin slew 592 ps tt) from a trunk net detoured 2 mm; ir passes at 0.58% once a bogus feed point is dropped; flat skew 1021 ps
+030-top-signoff-eco,2026-12-22,a003caf,acq_top,signoff,1.434,,0.001,0,0,228733.1,20000,"gates beside registers and ring pin buffer; post-route ECO (135 hold buffers); sign-off 27 pass: slack antenna drc lvs pass; fail electrical 7 pins (2 detoured nets) and clocks (port skew 0.573 ns, pin slew 592 ps tt) from a trunk net detoured 2 mm; ir passes at 0.58% once a bogus feed point is dropped; flat skew 1021 ps"
 031-top-detours-rerouted,2026-12-22,7331558,acq_top,signoff,1.620,,-0.003,0,0,226970,,ECO reroutes 36 detoured nets (clock trunk 2702 to 480 um); sign-off 28 pass: electrical ir drc lvs pass; fail hold shift ff -0.0033 ns (3 core-to-ring endpoints) and clock pin slew 303 ps tt; flat skew 484-592 ps ss
 032-top-clock-leaf-split,2026-12-22,7331558,acq_top,signoff,,,-0.265,0,0,227261.7,19856,ECO splits 6 clock leaves and adds 20 delay cells before the ring result registers; sign-off: hold -0.265 ns inside a split stage group and clock pin slew 437 ps tt; leaf split reverted
 033-top-signoff,2026-12-22,df8c532,acq_top,signoff,1.622,,0.025,0,0,227129.1,19842,ECO with detours rerouted and ring result delay cells; sign-off: slack electrical antenna ir pass; clocks fail on clock pin slew 303 ps tt (18 pins); flat setup +1.244 hold +0.025 skew 482-590 ps ss; utilization 44.99%
