@@ -73,7 +73,7 @@ formal:
 
 ci: model-test taps-check path-excerpt-bad formal signoff-quick eco1-bench-slots46 place-acq_bank signoff-early floorplan-check floorplan-check-bad
 
-# Whole sign-off from a clean checkout: both levels to GDS, the command on each, then our own checks.
+# Whole sign-off from a clean checkout: both levels to GDS, the command on each, then the project's own checks.
 # SIGNOFF_FLAGS=--release applies the release bars (the release-only fault runs, nothing may be open).
 SIGNOFF_FLAGS ?=
 signoff: signoff-1.0

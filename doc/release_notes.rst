@@ -11,7 +11,8 @@ nets, because OpenROAD's checker took the kit's antenna diodes for gates
 (``runs/050-antenna-diode-gate-area.rst``). The flow now reads a run-time cell LEF in which the
 diode has no gate area. Build 050 rebuilt the bank, unchanged, and the 1.0 top, which now has
 2,910 diodes and no net over the limit, at 45.027% of its L core against the 45% target. Its
-views replace release 1.0's in ``views/acq_top/``. 1.1's ECO has not been rebuilt on it.
+views replace release 1.0's in ``views/acq_top/``. 1.1's ECO is being rebuilt on it (build 051,
+``runs/051-eco1-diode-name-holders.rst``) and has not reached its final stage.
 
 Release 1.1 (not released)
 --------------------------

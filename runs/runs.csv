@@ -50,3 +50,6 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,no
 049-eco1-clock-sinks-on-leaves,2026-12-26,fb2745e,acq_top_eco1,final,1.072,0.000,0.051,,0,231413.2,20747,record 049-eco1-clock-sinks-on-leaves; 40 new clock pins on 9 of 1.0 leaves (at most 8 each; farthest 69.5 um) and no clock buffer added; slew rounds skip clock nets; routing 443 downsizes 1510 nets; repair one DRT-1231 restart 361 downsizes 1902 nets; 44.995%; first sign-off LVS open from an unfilled channel between bank 0 and bank 1 mended by fill step 5_2 (3027 fill cells); whole sign-off SIGNOFF OPEN with 32 checks passing (clocks drc lvs among them); goals cells_added 909 nets_rerouted 5201; flat timing passes (bank skew -242.4 ps at ss); scan shift four-state floorplan and saturation checks pass
 050a-antenna-kit-lef,2026-12-27,d6d4a1a,acq_top,route,,,,0,0,228547.9,,record 050; 1.0 top rebuilt with the kit cell LEF (routing stage 3121 s; stopped in its post-route ECO stage when the fix was made); check_antennas read net6952 at 250.88 on met3 with 11 diodes counted as gates; the same DEF with the corrected cell LEF read 9771.87 against 4512.68 and 25 nets over the limit; GDS measurement of this database 19 pieces over
 050-antenna-diode-gate-area,2026-12-27,5e269b9,acq_top,signoff,0.999,0.000,0.050,0,0,233395.1,21735,kit LEF counts diode_2 as a gate (0.4347 um2) so check_antennas passed 17 nets over the limit in 1.0 GDS (net6952 250.88 read vs 9771.87 true on met3 against 4512.68); run-time cell LEF without it; routing rounds 304 41 13 3 2 2 nets and 2804 diodes; eco stage ends at 0; 2910 antenna cells; SIGNOFF PASS 32 checks; GDS measurement 0 (closest 0.88); floorplan utilization 45.027% against 45% (miss); flat timing pass; bank netlist unchanged and SIGNOFF PASS
+051a-eco1-on-build-050,2026-12-27,320c9a3,acq_top_eco1,repair,,,,,,,,record 051; ECO on build 050's top; routing step passed (4114 s; 2461 diodes removed from 401 nets; 2852.7 um2 recovered by 478 downsizes; 1571 nets routed again; five antenna rounds ending at 0); repair step stopped after 3466 s with DPL-0036 in its first antenna round: 229 unplaced diodes holding name gaps (4066 held) found no site
+051b-eco1-renamed-diodes,2026-12-27,6f6d4c2,acq_top_eco1,route,,,,,,,,record 051; diode names set aside by renaming; routing step stopped after 1486 s with DRT-0297 (inst ANTENNA_1502 not found in db) in its first antenna round after 1411 diodes were added
+051c-eco1-diode-name-holders,2026-12-27,64a818d,acq_top_eco1,route,,,,,0,,,record 051; name holders fixed inside a hard macro; routing step passed in 3806 s with 0 router and 0 antenna violations; 2461 diodes removed and 1839 put back by five antenna rounds (241 24 6 1 1 0 nets); repair step not ended when recorded

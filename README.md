@@ -44,8 +44,11 @@ the frozen start and the rebuilt views among them, with setup +1.057 ns and hold
 the ECO's own that five builds have missed. Build 049 edits run 042's top, so it carries the same
 antenna fault (19 nets over the limit in the GDS, the worst `u_bank0/sym_sign_q` at 14,501 on met3
 against 5,785), and its diode removal judged with the same wrong model. `make final-acq_top_eco1`
-now starts from build 050's top with the corrected cell LEF; that ECO build was not run in this
-session, so 1.1's layout is open.
+now starts from build 050's top with the corrected cell LEF. Build 051 is that ECO build
+([runs/051-eco1-diode-name-holders.rst](runs/051-eco1-diode-name-holders.rst)): its first two tries
+stopped in the ECO's antenna rounds, on the way new diodes are kept from taking a standing diode's
+name, and the third passed the routing step with no router or antenna violation; its repair, final stage and
+sign-off have not run to their end yet. 1.1's layout is open.
 
 What is closed:
 
@@ -85,8 +88,8 @@ What is open:
   although `check_antennas` passed them: the kit's LEF gives the antenna diode a gate area, so the
   checker took each added diode for a gate as well
   ([runs/050-antenna-diode-gate-area.rst](runs/050-antenna-diode-gate-area.rst)). The flow now reads
-  a run-time cell LEF without it, and build 050's top passes. The ECO has not been rebuilt on build
-  050's top (`signoff/pending`, `acq_top_eco1:antenna`).
+  a run-time cell LEF without it, and build 050's top passes. The ECO's rebuild on build 050's top
+  (build 051) has not reached its final stage (`signoff/pending`, `acq_top_eco1:antenna`).
 - The top of build 050 stands at 45.027% of its L core against the 45% target (`signoff/pending`,
   `floorplan`): the 660 more diodes that the true ratios need cost 1,919 um2, and no cell was
   downsized to pay for them.
