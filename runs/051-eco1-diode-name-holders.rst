@@ -94,6 +94,9 @@ So 1,839 of the 2,461 diodes that the step removed came back once their nets wer
 the removal judges a net on its 1.0 wires, and a net that loses diodes is routed anew. Those nets
 count among the nets routed again, against the goal of 3,000.
 
-The repair step was started after the routing step. It had not ended when this record was written,
-so build 051c has no final stage, sign-off run or views yet. Release 1.1's committed figures and
-views stay build 049's.
+The repair step followed. After two restarts on ``DRT-1231`` (``fanout_net_160`` and ``net6323``, as
+in build 051a) it pruned 1,603 diodes from 289 nets and recovered 3,817.4 um2 by 498 downsizes. Its
+first antenna round found 146 nets over the limit and ran with 4,054 gaps held, where build 051a
+stopped; the command's placement passed and the detailed route after it was running without error
+when this record was written. So build 051c has no final stage, sign-off run or views yet, and
+release 1.1's committed figures and views stay build 049's.
