@@ -39,8 +39,10 @@ command names its diodes from the first free number and counts up without lookin
 051a the repair step's first antenna round found 148 nets over the limit, and the command's own
 detailed placement could not place 229 instances. All 229 were holders: 216 names that were not in
 ``5_route.odb`` and 13 that the step's pruning had freed. The holders were unplaced, so the
-command's legalization placed them too, from the die's corner, and 4,066 of them did not all fit
-within its reach. Build 049's rounds held fewer gaps, and the legalization found room for them.
+command's legalization placed them too, and 4,066 of them did not all fit within its reach. That
+it started them from their unset location at the die's corner is inferred, not read from the
+placer. Build 049's repair step pruned fewer diodes (1,212 against 1,615), so it held fewer gaps;
+its holder count was not kept, so why its legalization found room is not known.
 
 Renaming the standing diodes while the command ran, and numbering its new diodes on from the
 highest standing one (6f6d4c2), passed a probe that ended at the placement check. In build 051b
